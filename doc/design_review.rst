@@ -1,0 +1,133 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases
+through the plan and recomputed its budgets. A second reading of the plan and the requirements gave the cases S1 to S5. The
+plan was changed for every finding below, and the specification (``spec.rst``, ``interface.rst``) states the result. Bench runs
+are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A bank skips words whose valid flop is clear, so the prune stage waits forever for a word that is never read. A window
+       with one posting hangs at once.
+     - Every word enters the sweep FIFO in order. An invalid word enters as zero without a read.
+     - ``test=windows`` (one-posting and empty windows)
+   * - R2
+     - serious
+     - Lane 0 sends document 5, then 1029. Window 0 closes while document 5 is still in the pipeline, the sweep finds its word
+       invalid, and its score is lost and leaks into the next window on that half.
+     - Each posting carries its half bit. A half is swept only when no posting tagged with it remains before the bank write.
+     - ``test=windows``
+   * - R3
+     - serious
+     - The drain starts while groups still sit in the sweep FIFOs, so a top document there is lost.
+     - The drain waits until the sweep FIFOs, the prune group and the queue are empty.
+     - every run that checks results, ``test=workload``
+   * - R4
+     - serious
+     - The threshold is never lowered, so a second query with small weights prunes every document.
+     - START and ABORT load zero into the threshold and every copy.
+     - ``test=queries``
+   * - R5
+     - serious
+     - Abort clears the sorter and valid flops, but a posting in the last transport register sets a valid flop again, and
+       skid and head registers carry the old query's postings into the next.
+     - Abort clears every valid bit of the datapath in one cycle. Each enabled lane then discards up to ``post_last``.
+     - ``test=abort``
+   * - R6
+     - serious
+     - Abort or core reset during the drain drops ``res_valid`` without ``res_last``, so the sink merges two packets.
+     - Abort completes the beat on offer and ends the packet with ``res_last`` (see S5). A core reset cuts the packet, as
+       ``interface.rst`` states.
+     - ``test=abort``, ``test=core_reset``
+   * - R7
+     - serious
+     - A START request is in flight when a short core reset ends. The APB side reports an error while the core performs the
+       write. A short acknowledge pulse is never seen on the APB side. Read data can be cleared while it is sampled.
+     - The acknowledge carries the outcome. After reset the core acts only on a request first seen low, else it answers with
+       an error and no effect. Read data and error sit in hold registers without reset.
+     - ``test=core_reset``
+   * - R8
+     - serious
+     - Synchronous resets behind a closed clock gate never act, so the sorter keeps random scores after power-on.
+     - A clock gate is open while its domain's reset is asserted.
+     - gate-level runs from random starts (signoff ``gatesim``), four-state reset simulation
+   * - R9
+     - minor
+     - ``post_ready`` and ``res_valid`` come from flops, so a transfer completes on the first edge of a reset.
+     - ``post_ready``, ``res_valid`` and ``apb_pready`` are ANDed with the domain's synchronized reset.
+     - ``test=core_reset``, ``test=apb_reset``
+   * - R10
+     - serious
+     - At 0.095 um2 a cell the plan cannot pay for its own scan flops, and the outline would start at 61 to 66%.
+     - Area from the register count plus about 0.09 um2 a cell, about 159.5 x 106.3 um. The outline is fixed from the
+       scan-mapped netlist.
+     - floorplan run records in ``runs/``, ``scripts/check_floorplan.py``
+   * - R11
+     - serious
+     - A 20 um channel between facing macros must hold about 800 flops, 640 hold buffers and the bank logic, 67 to 72% dense.
+     - Channels of about 28 um, sweep FIFOs at the channel mouths.
+     - placement run records in ``runs/`` (channel density)
+   * - R12
+     - serious
+     - The plan takes 16 mW for the SRAMs, but the macro Liberty charges 5.7 mW a macro with free clocks, and the 2 mW a macro
+       come on top.
+     - ``rclk`` and ``wclk`` gated by their enables. The grid over the bank rows is sized for the Liberty power at the
+       measured port use plus 2 mW.
+     - signoff ``power`` and ``ir`` on the workload run
+   * - R13
+     - minor
+     - The bank budget quotes 218 ps, the raw typical value, while sign-off derates the typical-only view by 10%.
+     - 240 ps, marked as an estimate.
+     - signoff ``timing`` (macro derate)
+   * - R14
+     - minor
+     - ``SORT_DEPTH`` moves the count less than placement adds, so a synthesis count misses the placed target.
+     - ``SORT_DEPTH`` is set from the growth measured on the first placement.
+     - placement run records in ``runs/``
+   * - R15
+     - minor
+     - The plan's utilization and signoff's ``utilisation_pct`` differ by about four points.
+     - One definition, over the core less the keep-out, stated in ``spec.rst`` and used by ``scripts/check_floorplan.py``.
+     - ``scripts/check_floorplan.py``
+   * - S1
+     - serious
+     - A lane that has delivered ``post_last`` accepts the next query's first posting into its empty skid register. An abort
+       of the running query then clears it, and the next query hangs or silently loses postings.
+     - A lane closes ``post_ready`` on the edge that accepts ``post_last`` and keeps it closed until the next START. It is
+       closed before the first START too.
+     - ``test=queries``, ``test=abort`` (next list offered early)
+   * - S2
+     - serious
+     - Three windows can be live at once. With one window number per half, a window that starts in a freshly swept half
+       overwrites the number while survivors of the old window still wait, and they are reported with the new window's ID.
+     - Each sweep word carries its window number through the sweep FIFO, and the prune stage forms the document ID from it.
+     - ``test=live_windows``
+   * - S3
+     - serious
+     - An asynchronously asserted reset reaches some APB address flops before the request flop, so the core can act on a
+       request with a cleared address, which RTL simulation and timing both miss.
+     - Each reset synchronizer ends in a plain flop, so that assertion is also synchronous and timed. That flop drives every
+       synchronous reset and port gate.
+     - ``test=apb_reset``, structure of ``tkm_reset_sync`` (signoff ``crossings``)
+   * - S4
+     - serious
+     - A reset request synchronizer reads 0 during a core reset and then 1, so a START request that was already up looks new
+       and is performed although the master was told it failed.
+     - The core-side request synchronizer has no reset.
+     - ``test=core_reset``
+   * - S5
+     - serious
+     - Abort during the drain changes ``res_last`` from 0 to 1 on a beat that is stalled, which breaks the valid/ready rule.
+     - The beat on offer completes unchanged. If it was not last, the next entry follows as one final beat with
+       ``res_last``.
+     - ``test=abort``

@@ -1,0 +1,306 @@
+Top-k merge unit specification
+==============================
+
+The top-k merge unit (``tkm``) scores one learned-sparse query against up to eight posting lists and returns the best
+``SORT_DEPTH`` documents in score order. Each lane carries the postings of one query term, sorted by document ID. A posting's
+impact times its term's weight is added into the score of its document, which is the sparse dot product of *In-Storage
+Embedded Accelerator for Sparse Pattern Processing*, section II.B. The lists are merged by document ID in the manner of the
+sorted key/value merge in section IV.B of the same paper. The retrieval vector processor carries 32 of these units, one per HBM
+pseudo-channel.
+
+The block is hardened flat on ASAP7 with ``core_clk`` at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The ports, registers and
+visible behaviour are in ``interface.rst``. This note covers the structure, the clocks and resets, the floorplan and the
+budgets.
+
+Data flow
+---------
+
+Scores are held in eight SRAM banks for one window of 1,024 documents at a time. Each bank holds two halves, so one half
+accumulates the current window while the other half is swept. The sweep reads every word of a finished window in order, the
+prune stage compares 16 scores a cycle with the current threshold, and the survivors pass in document order through a small
+queue into an insertion sorter. The sorter's last entry is the threshold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - function
+   * - ``tkm_ingress``
+     - one skid register per lane. ``post_ready`` comes from a flop.
+   * - ``tkm_aligner``
+     - head posting of each lane, window stepping, drop below the window, query control (start, abort, discard, end, counters)
+   * - ``tkm_mul``
+     - weight times impact, 8 by 8 bits, two stages, one per lane
+   * - ``tkm_xbar``
+     - 8x8 crossbar, bank ``doc[2:0]``, round-robin per bank. A losing lane holds its head.
+   * - ``tkm_bank`` (x8)
+     - two transport stages, read, add and write on its SRAM, valid flops, forwarding, half tags, sweep and sweep FIFO
+   * - ``tkm_prune``
+     - group of 16 scores, four threshold copies, compares, lowest-document pick
+   * - ``tkm_cand_queue``
+     - two register stages between prune and sorter. The sorter takes a candidate every cycle and prune offers at most one,
+       so the queue needs no back-pressure.
+   * - ``tkm_sorter``
+     - ``SORT_DEPTH`` entries of (score, document), threshold register, drain
+   * - ``tkm_regs``
+     - APB3 slave in ``apb_clk`` and the register file in ``core_clk``, joined by a request/acknowledge handshake
+   * - ``tkm_sram_2p``, ``tkm_clock_gate``, ``tkm_sync``, ``tkm_reset_sync``
+     - wrappers for the SRAM, the clock gate cell, the two-flop synchronizer and the reset synchronizer
+
+Pipeline
+~~~~~~~~
+
+Latency with no contention, counted from the edge that accepts a posting at the lane port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - 0
+     - skid register
+   * - 1
+     - head register of the aligner
+   * - 2
+     - partial products
+   * - 3
+     - product, crossbar grant and bank request register
+   * - 4, 5
+     - transport registers around the keep-out
+   * - 6
+     - SRAM read address and valid flop sampled
+   * - 7
+     - read data plus product, saturated, written
+
+A posting must be written by edge 8. Edge 7 leaves one cycle of margin. A posting that loses a grant waits in the
+partial-product register of its lane (the edge-2 stage) and stalls the lane behind it. An assertion in the RTL checks on every
+bench run that a posting that lost no grant is written exactly seven edges after it was accepted.
+
+Memories
+--------
+
+Each bank is one ``fakeregfile_128x64`` with one read and one write port, wrapped by ``tkm_sram_2p``. A document maps to bank
+``doc[2:0]``, slot ``doc[3]`` and word ``doc[9:4]``, and the SRAM address is ``{half, doc[9:4]}``. A word holds two 32-bit
+slots, each with a 24-bit score in bits 23:0 and zeros in bits 31:24. Every write carries the whole word.
+
+- 128 valid flops per bank, one per word, replace clearing. A word whose valid flop is clear reads as zero in both slots.
+- A read and a write of the same word on one edge never use the macro's read data. The forward flag is worked out one stage
+  early and registered with the read address, and the read data is then taken from the write register instead, which covers back-to-back hits on one document and on the two documents of one word. Our model of the
+  macro drives X on a read and write of one address on the same edge, so a missed forward shows in simulation.
+- Accumulation owns the read port first. The sweep of the other half reads on idle cycles.
+- Every posting carries its half bit from the aligner on. A half is swept only when no posting tagged with it remains between
+  the aligner and the bank write.
+- Scores saturate at 2^24 - 1. Only repeated documents in one lane can reach it, since eight distinct terms give at most
+  8 x 65,025.
+- ``rclk`` is gated by the read enable and ``wclk`` by the write enable. The macro's Liberty charges 1.345 pJ an edge on each
+  clock pin, about 5.7 mW a macro with free clocks.
+- The platform ships only a typical Liberty view. Timing through the macro is an estimate, derated by 10%.
+
+Sweep, prune and threshold
+--------------------------
+
+Window k of a query uses half k mod 2. The first window is the window of the base, even when it is empty. Sweeps run one at
+a time, in window order. A sweep starts when its window has been closed for at least one cycle and no posting tagged with its
+half remains in the pipeline. The half is free for a new window once all eight banks have issued its last word.
+
+Each bank sweeps its finished half word by word, through one stage register, into a four-word FIFO. A word advances only while
+the stage and the FIFO hold fewer than four words. Every word enters. A word whose valid flop is clear
+enters as zero without a read and uses no read cycle. Each word carries its window and word number (document bits 23:4), because three windows can be live at once (one being
+swept, one waiting to be swept and one accumulating) and a number kept per half would be overwritten. Every bank carries the
+tag and the prune stage reads bank 0's, so synthesis removes the other seven. The sweep clears each valid flop as it passes.
+
+When all eight FIFOs hold word ``w``, the prune stage takes the group of 16 scores, documents ``16w`` to ``16w+15`` of that
+word's window. Sixteen comparators test ``score > threshold``. A priority encoder moves the lowest surviving document into the
+candidate queue, one a cycle, and re-tests the rest against the threshold of each new cycle. The next group enters when no
+survivor is left, so a group without survivors takes one cycle and a group with k survivors takes k + 1. A score that fails
+the compare once is dropped, since the threshold only rises during a query. Candidates therefore reach the sorter in ascending document order, and the result does not depend on bank
+timing.
+
+The sorter holds its entries highest first. A candidate is inserted below every entry whose score is equal or higher, and is
+dropped when the last entry's score is equal or higher. An empty entry has score 0, so a zero score never enters. The threshold
+register holds the last entry's score. Its next value is the old threshold, the candidate, or entry ``SORT_DEPTH-2``, chosen
+by two parallel 24-bit compares (candidate against threshold, candidate against entry ``SORT_DEPTH-2``). A candidate inserted
+in cycle n sets the threshold that prunes in cycle n+1. There is no timing exception on this loop.
+
+The threshold register drives only its two compares and its select. Four copies, loaded from the same select output and kept
+through synthesis, sit at the mouths of the four bank-pair channels and drive the prune comparators. A candidate that passed
+against an older copy is tested again by the sorter. START and ABORT load zero into the threshold and every copy.
+
+At the end of a query the sorter drains highest first. The drain starts when every enabled lane has accepted its last
+posting, the last window is swept, and the sweep FIFOs, the prune group and the candidate queue are empty.
+
+Query control
+-------------
+
+The aligner registers START and ABORT once, and every unit acts on that edge. BUSY rises one edge after the START write is
+performed, and ``post_ready`` opens one edge later. A START with ``LANE_MASK`` at 0 clears the counters and the sorter and ends
+at once. The DONE and ABORTED events come in the first cycle in which BUSY is 0. ``POSTING_COUNT`` includes a posting taken in
+the cycle of an abort, and ``CYCLE_COUNT`` advances only while BUSY is 1.
+
+START clears the counters, the sorter, the threshold and its copies, and opens ``post_ready`` on the enabled lanes. A lane
+closes its ready on the edge that accepts ``post_last`` and keeps it closed until the next START, so that a sender may offer the
+next list at once without losing it to an abort or a reset of this query.
+
+ABORT clears, in one cycle, every valid bit behind the register file: skid and head registers, pipeline stages, sweep FIFOs,
+prune group, queue, sorter, threshold copies and the bank valid flops. Each enabled lane that had not accepted ``post_last``
+then discards up to and including it. An abort during the drain completes the beat on offer unchanged. If that beat was not
+the last, the next entry is kept from the clear and sent as a final beat with ``res_last``. A valid/ready source must not change
+a beat on offer, so marking the offered beat as last is not allowed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 941 ps
+     - everything but the APB front end. Setup uncertainty 28 ps, hold 8 ps. Setup closes at SS, hold at SS and FF.
+   * - ``apb_clk``
+     - 10 ns
+     - APB front end. Asynchronous to ``core_clk``.
+
+Each reset has its own ``tkm_reset_sync``: two flops with asynchronous clear, so that the reset acts without a clock and is
+released on a clock edge, followed by one plain flop. Every synchronous reset, port gate and clock-gate enable of the domain
+uses the plain flop's output. Assertion is then also synchronous and timed, and all flops of a domain enter reset on the same
+edge. Without the plain flop an asynchronous assertion would reach the APB address flops and the request flop at different
+times, and the core could act on a request with a cleared address. Every other flop has a synchronous reset or none, since the
+ASAP7 scan flop has no asynchronous reset.
+
+- ``post_ready[7:0]``, ``res_valid`` and ``apb_pready`` are each a flop ANDed with its domain's reset, so that no transfer is
+  accepted once the reset acts.
+- A clock gate is open while its domain's reset is asserted, so that synchronous resets reach every gated flop.
+- Register accesses cross by a four-phase request/acknowledge handshake. Address, data and direction are held while the
+  request is up and are qualified by the synchronized request. The acknowledge carries the outcome. Read data and the error
+  bit sit in core-side hold registers without reset, loaded as the acknowledge rises, and cross qualified by the synchronized
+  acknowledge.
+- The core-side request synchronizer has no reset. Reset would hold it at 0, and after release a request that is still up
+  would look new. The core side acts only on a request that it has first seen low since its reset. A request already up
+  answers with an error acknowledge and no effect. The acknowledge flop and the hold registers also have no reset, and the
+  acknowledge falls whenever the synchronized request is low, also in reset, so an access acknowledged before a core reset
+  completes normally.
+- The APB side raises a new request only when the synchronized acknowledge is low. Its acknowledge synchronizer has no reset
+  for the same reason as the core's request synchronizer.
+
+Modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 941 ps, ``apb_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns. Clock gates are open.
+
+Design for test
+~~~~~~~~~~~~~~~
+
+Every flop but the four asynchronous reset-synchronizer flops (``DFFASRHQNx1``) is a scan flop (``SDFHx1``). Clock gates are ``ICGx1`` cells of the LVT library. The flow swaps the flops and stitches
+eight chains by placement, one clock domain per chain: seven in ``core_clk`` and one in ``apb_clk``. No chain ends on a
+synchronizer's first stage. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation
+allows for it. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as high. Utilization counts standard cells and macros over the core area less the
+keep-out, and is 54% at the first floorplan. ``scripts/check_floorplan.py`` measures it so. signoff's ``utilisation_pct``
+counts the keep-out as core and reads about four points lower.
+
+Sizing, from the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - about 6,000 scan flops at 0.3645 um2
+     - 2,190 um2
+   * - about 44,000 other cells at about 0.09 um2
+     - 3,960 um2
+   * - eight macros of 8.36 x 33.6 um
+     - 2,247 um2
+   * - total
+     - 8,397 um2
+   * - core less keep-out at 54%
+     - 15,550 um2
+   * - core, with the keep-out at one twelfth
+     - 16,960 um2, about 159.5 x 106.3 um
+
+The outline is fixed at RTL freeze from the area of the scan-mapped netlist by the same arithmetic.
+
+- Keep-out for the top's monitor: a quarter of the core width by a third of its height, centred 30% of the width in from the
+  west edge at mid-height (about x 27.9 to 67.8 um, y 35.4 to 70.9 um on the estimate). It is a placement blockage and a
+  routing blockage on M1 to M7.
+- West column, west of the keep-out over the full height: ingress, aligner, multipliers and crossbar. The crossbar sits here so
+  that a losing lane's stall stays local.
+- Channels above and below the keep-out: the transport registers of banks 4 to 7 (north) and 0 to 3 (south).
+- East of the keep-out: banks 0 to 3 in a row against the south edge and banks 4 to 7 against the north edge, upright and
+  flush with the core edge. The macro pins are all on one 33.6 um side on M4, so each row is two facing pairs, one mirrored,
+  around a channel of about 28 um that holds the two banks' logic. Two pairs take 2 x (2 x 8.36 + 28) = 89.4 um of the 91.7 um
+  east of the keep-out.
+- Middle band between the rows (about 39 um high): the sweep FIFOs and prune comparators at the mouths of the four channels,
+  then the candidate queue, then the sorter at the east end beside the result pins.
+- APB block in the north-west corner under its pins.
+- Pins on M4 and M6 on the west and east edges, on M5 and M7 on the north and south edges. West: 280 posting pins. East: 51
+  result pins. North: 83 APB pins with ``apb_clk`` and ``apb_rst_n``. South: 18 scan pins, with ``core_clk`` and ``core_rst_n``
+  just east of the keep-out.
+- Power grid: M1 and M2 rails, M5 and M6 straps (M5 over the macros reaches their M4 supply pins), M7 straps as the block's
+  supply pins. M8 and M9 are the top's. Signals stop at M7.
+
+Budgets
+-------
+
+Timing at SS with 5% derate early and late, 28 ps setup uncertainty and a 10% derate on the macro. A register-to-register path
+has about (941 - 28) / 1.05 = 870 ps of cell and wire delay, less clock skew. Placed timing at SS must be within 5% of the
+period (47 ps) before routing starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - estimate
+   * - threshold loop
+     - clock-to-Q, 24-bit compare, select, 24-bit 3:1 mux, about 400 ps before wire. The loop's cells must stay within a few
+       micrometres, so the threshold register drives nothing else. Its worst slack and the bounding box of its cells are
+       reported on every run.
+   * - bank read, add, write
+     - 240 ps macro access (218 ps typical plus 10%, an estimate), 24-bit saturating add, forward mux and 50 ps macro setup,
+       about 700 ps
+   * - posting lanes
+     - 420 ps input and output delay, so about 450 ps inside the block on each side
+   * - result stream
+     - 470 ps input and output delay
+   * - APB
+     - 4.0 ns in and out on ``apb_clk``
+
+Throughput. A cycle-level estimate of the round-robin crossbar with head-of-line blocking and window alignment gave about 4.8
+postings a cycle on uniformly random lists of 256 postings a lane a window. The requirement is 4.0 postings a cycle (4.25 G
+postings/s). Peak is 8 when the lanes address eight different banks. The sweep needs 64 words a bank a window, against about
+420 cycles a window of which about 40% leave the read port idle.
+
+Size. The sorter costs about 180 cells an entry, so ``SORT_DEPTH`` moves the count by about 1,500 cells from 32 either way
+(24 to 40 accepted). ``SORT_DEPTH`` is set from the growth measured on the first placement to come nearest 50,000 placed
+cells. Throughput does not depend on it.
+
+Vt. LVT is the base library. SLVT is held to 32% of the cells, counted by the project's own script.
+
+Power. We assume 2 mW per SRAM on top of the macro's Liberty power. The static IR drop is at most 2% per rail, fed at the
+crossings of the top's M8 straps with the block's M7 pins.
