@@ -1,0 +1,303 @@
+// Accumulator bank: transport stages, read-add-write on its SRAM, valid flops and the sweep of the finished half.
+module tkm_bank (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        flush,
+
+  input  logic        request_valid,
+  input  logic        request_half,
+  input  logic [5:0]  request_word,
+  input  logic        request_slot,
+  input  logic [15:0] request_product,
+  input  logic [3:0]  request_stamp,    // read by assertions only
+  input  logic        request_wait,     // read by assertions only
+  input  logic [3:0]  track_time,       // read by assertions only
+  output logic [1:0]  pending,          // a posting of this half is not yet written
+  output logic        saturated,
+
+  input  logic        sweep_start,
+  input  logic        sweep_half,
+  input  logic [13:0] sweep_window,
+  output logic        sweep_done,
+  output logic        sweep_idle,
+  output logic        sweep_valid,
+  output logic [47:0] sweep_scores,     // slot 1 in 47:24, slot 0 in 23:0
+  output logic [19:0] sweep_tag,        // document bits 23:4 of the word
+  input  logic        sweep_pop
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // TRANSPORT REGISTERS
+  logic        transport0_valid;
+  logic        transport0_half;
+  logic [5:0]  transport0_word;
+  logic        transport0_slot;
+  logic [15:0] transport0_product;
+  logic [3:0]  transport0_stamp;
+  logic        transport0_wait;
+  logic        transport1_valid;
+  logic        transport1_half;
+  logic [5:0]  transport1_word;
+  logic        transport1_slot;
+  logic [15:0] transport1_product;
+  logic [3:0]  transport1_stamp;
+  logic        transport1_wait;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      transport0_valid <= 1'b0;
+      transport1_valid <= 1'b0;
+    end else begin
+      transport0_valid <= request_valid;
+      transport1_valid <= transport0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transport0_half <= request_half;
+    transport0_word <= request_word;
+    transport0_slot <= request_slot;
+    transport0_product <= request_product;
+    transport0_stamp <= request_stamp;
+    transport0_wait <= request_wait;
+    transport1_half <= transport0_half;
+    transport1_word <= transport0_word;
+    transport1_slot <= transport0_slot;
+    transport1_product <= transport0_product;
+    transport1_stamp <= transport0_stamp;
+    transport1_wait <= transport0_wait;
+  end
+
+  // READ STAGE
+  logic [6:0]   access_address;
+  logic [127:0] word_valid;
+  logic         read_valid;
+  logic         read_half;
+  logic [5:0]   read_word;
+  logic         read_slot;
+  logic [15:0]  read_product;
+  logic         read_forward;        // the word is written on the edge that reads it
+  logic         read_word_valid;
+  logic [3:0]   read_stamp;
+  logic         read_wait;
+  logic [6:0]   write_address;
+  logic         forward_next;
+
+  assign access_address = {transport1_half, transport1_word};
+  assign write_address = {read_half, read_word};
+  assign forward_next = read_valid & (access_address == write_address);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= transport1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_half <= transport1_half;
+    read_word <= transport1_word;
+    read_slot <= transport1_slot;
+    read_product <= transport1_product;
+    read_forward <= forward_next;
+    read_word_valid <= word_valid[access_address];
+    read_stamp <= transport1_stamp;
+    read_wait <= transport1_wait;
+  end
+
+  // ADD AND SATURATE
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_data;           // bits 31:24 of each slot are written as zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [47:0] stored_scores;
+  logic [47:0] write_scores;        // the write register, source of the forward
+  logic [47:0] base_scores;
+  logic [23:0] base_score;
+  logic [24:0] sum;
+  logic [23:0] new_score;
+  logic [47:0] new_scores;
+  logic [63:0] write_data;
+
+  assign stored_scores = {read_data[55:32], read_data[23:0]};
+
+  always_comb begin
+    if (read_forward) begin
+      base_scores = write_scores;
+    end else if (read_word_valid) begin
+      base_scores = stored_scores;
+    end else begin
+      base_scores = '0;
+    end
+  end
+
+  assign base_score = read_slot ? base_scores[47:24] : base_scores[23:0];
+  assign sum = {1'b0, base_score} + {9'b0, read_product};
+  assign new_score = sum[24] ? 24'hffffff : sum[23:0];
+  assign new_scores = read_slot ? {new_score, base_scores[23:0]} : {base_scores[47:24], new_score};
+  assign write_data = {8'h00, new_scores[47:24], 8'h00, new_scores[23:0]};
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      write_scores <= new_scores;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= read_valid & sum[24];
+    end
+  end
+
+  // SWEEP
+  logic        sweep_active;
+  logic        sweep_half_q;
+  logic [5:0]  sweep_word;
+  logic [13:0] sweep_window_q;
+  logic [6:0]  sweep_address;
+  logic        sweep_word_valid;
+  logic        sweep_room;
+  logic        sweep_advance;
+  logic        sweep_read;
+  logic        stage_valid;
+  logic        stage_zero;         // the word was invalid and enters as zero
+  logic [19:0] stage_tag;
+  logic [2:0]  fifo_count;
+
+  assign sweep_address = {sweep_half_q, sweep_word};
+  assign sweep_word_valid = word_valid[sweep_address];
+  assign sweep_room = (fifo_count + {2'b00, stage_valid}) < 3'(FIFO_DEPTH);
+  assign sweep_advance = sweep_active & sweep_room & (~sweep_word_valid | ~transport1_valid);
+  assign sweep_read = sweep_advance & sweep_word_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      sweep_active <= 1'b0;
+      sweep_done <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      sweep_done <= sweep_advance & (sweep_word == 6'd63);
+      stage_valid <= sweep_advance;
+      if (sweep_start) begin
+        sweep_active <= 1'b1;
+      end else if (sweep_advance && sweep_word == 6'd63) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      sweep_half_q <= sweep_half;
+      sweep_window_q <= sweep_window;
+      sweep_word <= '0;
+    end else if (sweep_advance) begin
+      sweep_word <= sweep_word + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_advance) begin
+      stage_zero <= ~sweep_word_valid;
+      stage_tag <= {sweep_window_q, sweep_word};
+    end
+  end
+
+  // VALID FLOPS
+  // The sweep and the accumulation work on different halves, so a set and a clear never meet on one word.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 128; w++) begin
+      if (!reset_n || flush) begin
+        word_valid[w] <= 1'b0;
+      end else if (read_valid && write_address == 7'(w)) begin
+        word_valid[w] <= 1'b1;
+      end else if (sweep_advance && sweep_address == 7'(w)) begin
+        word_valid[w] <= 1'b0;
+      end
+    end
+  end
+
+  // SRAM
+  // Accumulation owns the read port; the sweep reads only when no posting is at the read stage.
+  logic       read_enable;
+  logic [6:0] read_address;
+
+  assign read_enable = transport1_valid | sweep_read;
+  assign read_address = transport1_valid ? access_address : sweep_address;
+
+  tkm_sram_2p u_sram (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .test_mode     (test_mode),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (read_valid),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  // SWEEP FIFO
+  logic [FIFO_DEPTH-1:0][47:0] fifo_scores;
+  logic [FIFO_DEPTH-1:0][19:0] fifo_tag;
+  logic [1:0]                  fifo_write_pointer;
+  logic [1:0]                  fifo_read_pointer;
+  logic                        fifo_pop;
+
+  assign fifo_pop = sweep_pop & (fifo_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      fifo_count <= '0;
+      fifo_write_pointer <= '0;
+      fifo_read_pointer <= '0;
+    end else begin
+      fifo_count <= fifo_count + {2'b00, stage_valid} - {2'b00, fifo_pop};
+      if (stage_valid) begin
+        fifo_write_pointer <= fifo_write_pointer + 1'b1;
+      end
+      if (fifo_pop) begin
+        fifo_read_pointer <= fifo_read_pointer + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      fifo_scores[fifo_write_pointer] <= stage_zero ? '0 : stored_scores;
+      fifo_tag[fifo_write_pointer] <= stage_tag;
+    end
+  end
+
+  assign sweep_valid = fifo_count != '0;
+  assign sweep_scores = fifo_scores[fifo_read_pointer];
+  assign sweep_tag = fifo_tag[fifo_read_pointer];
+  assign sweep_idle = ~sweep_active & ~stage_valid & (fifo_count == '0);
+
+  // HALF TAGS IN FLIGHT
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      pending[h] = (transport0_valid & (transport0_half == 1'(h)))
+                 | (transport1_valid & (transport1_half == 1'(h)))
+                 | (read_valid & (read_half == 1'(h)));
+    end
+  end
+
+  // CHECKS
+  // A posting that never waited is written exactly seven edges after the lane port accepted it.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(sweep_start && sweep_active));
+      assert (!(stage_valid && fifo_count == 3'(FIFO_DEPTH)));
+      assert (!(sweep_pop && fifo_count == '0));
+      if (read_valid && !read_wait) begin
+        assert (4'(track_time - read_stamp) == 4'd7);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,275 @@
+// Insertion sorter that keeps the best SORT_DEPTH candidates and drains them highest first.
+module tkm_sorter #(
+  parameter int SORT_DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        query_start,
+  input  logic        query_abort,
+
+  input  logic        cand_valid,       // taken in every cycle
+  input  logic [23:0] cand_score,
+  input  logic [23:0] cand_doc,
+  output logic        cand_empty,
+
+  output logic [23:0] threshold_next,   // loads the prune stage's threshold copies
+  output logic [23:0] threshold_check,  // read by assertions only
+
+  input  logic        drain_start,
+  output logic        drain_active,
+  output logic        drain_done,
+  output logic [7:0]  result_count,
+
+  output logic        res_valid,
+  output logic        res_last,
+  output logic [47:0] res_data,
+  input  logic        res_ready
+);
+
+  localparam int INDEX_WIDTH = $clog2(SORT_DEPTH + 1);
+
+  logic flush;
+
+  assign flush = query_start | query_abort;
+
+  // CANDIDATE REGISTER
+  // An empty candidate register holds score 0, which is above no entry and no threshold.
+  logic        candidate_valid;
+  logic [23:0] candidate_score;
+  logic [23:0] candidate_doc;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      candidate_valid <= 1'b0;
+      candidate_score <= '0;
+    end else begin
+      candidate_valid <= cand_valid;
+      candidate_score <= cand_valid ? cand_score : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_doc <= cand_doc;
+  end
+
+  assign cand_empty = ~candidate_valid;
+
+  // ENTRY ARRAY
+  logic [SORT_DEPTH-1:0][23:0] entry_score;
+  logic [SORT_DEPTH-1:0][23:0] entry_doc;
+  logic [SORT_DEPTH-1:0]       above;         // candidate strictly above the entry
+  logic                        array_enable;
+  logic                        array_clk;
+
+  always_comb begin
+    for (int i = 0; i < SORT_DEPTH; i++) begin
+      above[i] = candidate_score > entry_score[i];
+    end
+  end
+
+  // The gate stays open in reset so that the synchronous clear reaches the array.
+  assign array_enable = candidate_valid | flush | ~reset_n;
+
+  tkm_clock_gate u_array_gate (
+    .clk         (clk),
+    .enable      (array_enable),
+    .test_enable (test_mode),
+    .gated_clk   (array_clk)
+  );
+
+  // Entries are sorted, so above[] is a thermometer: the entry where it turns on takes the candidate and
+  // every entry below it takes its upper neighbour.
+  for (genvar i = 0; i < SORT_DEPTH; i++) begin : g_entry
+    if (i == 0) begin : g_top
+      always_ff @(posedge array_clk) begin
+        if (!reset_n || flush) begin
+          entry_score[i] <= '0;
+        end else if (above[i]) begin
+          entry_score[i] <= candidate_score;
+        end
+      end
+
+      always_ff @(posedge array_clk) begin
+        if (above[i]) begin
+          entry_doc[i] <= candidate_doc;
+        end
+      end
+    end else begin : g_lower
+      always_ff @(posedge array_clk) begin
+        if (!reset_n || flush) begin
+          entry_score[i] <= '0;
+        end else if (above[i]) begin
+          entry_score[i] <= above[i-1] ? entry_score[i-1] : candidate_score;
+        end
+      end
+
+      always_ff @(posedge array_clk) begin
+        if (above[i]) begin
+          entry_doc[i] <= above[i-1] ? entry_doc[i-1] : candidate_doc;
+        end
+      end
+    end
+  end
+
+  // THRESHOLD LOOP
+  // The threshold register drives only its compare and its select, so that the loop stays a few cells long.
+  // Its next value also loads the four copies in the prune stage.
+  (* keep *) logic [23:0] threshold;
+  logic                   threshold_above;
+  logic                   second_above;
+
+  assign threshold_above = candidate_score > threshold;
+  assign second_above = above[SORT_DEPTH-2];
+
+  always_comb begin
+    if (flush) begin
+      threshold_next = '0;
+    end else if (!threshold_above) begin
+      threshold_next = threshold;
+    end else if (second_above) begin
+      threshold_next = entry_score[SORT_DEPTH-2];
+    end else begin
+      threshold_next = candidate_score;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      threshold <= '0;
+    end else begin
+      threshold <= threshold_next;
+    end
+  end
+
+  assign threshold_check = threshold;
+
+  // ENTRY COUNT AT DRAIN START
+  logic [SORT_DEPTH:0]      occupied;
+  logic [INDEX_WIDTH-1:0]   occupied_count;
+
+  always_comb begin
+    occupied[SORT_DEPTH] = 1'b0;
+    for (int i = 0; i < SORT_DEPTH; i++) begin
+      occupied[i] = entry_score[i] != '0;
+    end
+  end
+
+  always_comb begin
+    occupied_count = '0;
+    for (int i = 0; i < SORT_DEPTH; i++) begin
+      if (occupied[i] && !occupied[i+1]) begin
+        occupied_count = occupied_count | INDEX_WIDTH'(i + 1);
+      end
+    end
+  end
+
+  // DRAIN CONTROL
+  logic [INDEX_WIDTH-1:0] entry_count;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic                   abort_final;      // the next beat to load is the last one
+  logic                   next_valid;
+  logic                   next_last;
+  logic [47:0]            next_data;
+  logic                   res_valid_q;
+  logic                   fetch_more;
+  logic                   out_free;
+  logic                   load_out;
+  logic                   load_next;
+  logic                   finish;
+
+  assign fetch_more = read_index < entry_count;
+  assign out_free = ~res_valid_q | res_ready;
+  assign load_out = next_valid & out_free & ~(query_abort & ~res_valid_q);
+  assign load_next = drain_active & fetch_more & ~abort_final & ~query_abort & (~next_valid | load_out);
+  assign finish = drain_active & ~next_valid & ~res_valid_q & (~fetch_more | abort_final);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_active <= 1'b0;
+      drain_done <= 1'b0;
+      abort_final <= 1'b0;
+      entry_count <= '0;
+      read_index <= '0;
+    end else begin
+      drain_done <= finish;
+      if (drain_start) begin
+        drain_active <= 1'b1;
+        abort_final <= 1'b0;
+        entry_count <= occupied_count;
+        read_index <= '0;
+      end else if (finish) begin
+        drain_active <= 1'b0;
+        abort_final <= 1'b0;
+      end else begin
+        if (query_abort && drain_active) begin
+          abort_final <= 1'b1;
+        end
+        if (load_next) begin
+          read_index <= read_index + 1'b1;
+        end
+      end
+    end
+  end
+
+  // NEXT BEAT REGISTER
+  // The next entry waits here while a beat is on offer, so an abort that clears the array still has the entry
+  // that ends the packet.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_valid <= 1'b0;
+    end else if (load_next) begin
+      next_valid <= 1'b1;
+    end else if (load_out || (query_abort && !res_valid_q)) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      next_data <= {entry_score[read_index], entry_doc[read_index]};
+      next_last <= (read_index + 1'b1) == entry_count;
+    end
+  end
+
+  // RESULT REGISTER
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_valid_q <= 1'b0;
+      res_last <= 1'b0;
+    end else if (load_out) begin
+      res_valid_q <= 1'b1;
+      res_last <= next_last | abort_final | query_abort;
+    end else if (res_ready) begin
+      res_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      res_data <= next_data;
+    end
+  end
+
+  assign res_valid = res_valid_q & reset_n;
+
+  // RESULT COUNT
+  always_ff @(posedge clk) begin
+    if (!reset_n || query_start) begin
+      result_count <= '0;
+    end else if (res_valid_q && res_ready) begin
+      result_count <= result_count + 1'b1;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (threshold == entry_score[SORT_DEPTH-1]);
+      assert (!(drain_active && candidate_valid));
+      assert (!(drain_active && res_valid_q && !res_last) || next_valid);
+    end
+  end
+
+endmodule
