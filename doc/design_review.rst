@@ -36,7 +36,7 @@ are named by their plusargs in ``design.json``.
      - serious
      - The threshold is never lowered, so a second query with small weights prunes every document.
      - START and ABORT load zero into the threshold and every copy.
-     - ``test=queries``
+     - ``test=backtoback``
    * - R5
      - serious
      - Abort clears the sorter and valid flops, but a posting in the last transport register sets a valid flop again, and
@@ -105,7 +105,7 @@ are named by their plusargs in ``design.json``.
        of the running query then clears it, and the next query hangs or silently loses postings.
      - A lane closes ``post_ready`` on the edge that accepts ``post_last`` and keeps it closed until the next START. It is
        closed before the first START too.
-     - ``test=queries``, ``test=abort`` (next list offered early)
+     - ``test=backtoback``, ``test=abort`` (next list offered early)
    * - S2
      - serious
      - Three windows can be live at once. With one window number per half, a window that starts in a freshly swept half
@@ -118,7 +118,8 @@ are named by their plusargs in ``design.json``.
        request with a cleared address, which RTL simulation and timing both miss.
      - Each reset synchronizer ends in a plain flop, so that assertion is also synchronous and timed. That flop drives every
        synchronous reset and port gate.
-     - ``test=apb_reset``, structure of ``tkm_reset_sync`` (signoff ``crossings``)
+     - signoff ``crossings`` (the raw resets reach only the synchronizer chains) and ``slack`` (reset distribution is an
+       ordinary timed path). RTL simulation resets every flop together and cannot show the case.
    * - S4
      - serious
      - A reset request synchronizer reads 0 during a core reset and then 1, so a START request that was already up looks new

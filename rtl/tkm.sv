@@ -1,6 +1,6 @@
 // Sparse vector top-k merge unit.
 module tkm #(
-  parameter int SORT_DEPTH = 32
+  parameter int SORT_DEPTH = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

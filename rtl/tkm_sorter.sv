@@ -1,6 +1,6 @@
 // Insertion sorter that keeps the best SORT_DEPTH candidates and drains them highest first.
 module tkm_sorter #(
-  parameter int SORT_DEPTH = 32
+  parameter int SORT_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        reset_n,
