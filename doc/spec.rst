@@ -243,7 +243,8 @@ Sizing, from the plan's estimate:
    * - core, with the keep-out at one twelfth
      - 16,960 um2, about 159.5 x 106.3 um
 
-The outline is fixed at RTL freeze from the area of the scan-mapped netlist by the same arithmetic.
+The outline is fixed at RTL freeze from the area of the scan-mapped netlist by the same arithmetic. The measured netlist is
+larger than the estimate (run r02: 9,329 um2 with the macros at synthesis), which gives a core of 171.9 x 116.6 um.
 
 - Keep-out for the top's monitor: a quarter of the core width by a third of its height, centred 30% of the width in from the
   west edge at mid-height (about x 27.9 to 67.8 um, y 35.4 to 70.9 um on the estimate). It is a placement blockage and a
@@ -296,9 +297,11 @@ postings a cycle on uniformly random lists of 256 postings a lane a window. The 
 postings/s). Peak is 8 when the lanes address eight different banks. The sweep needs 64 words a bank a window, against about
 420 cycles a window of which about 40% leave the read port idle.
 
-Size. The sorter costs about 180 cells an entry, so ``SORT_DEPTH`` moves the count by about 1,500 cells from 32 either way
-(24 to 40 accepted). ``SORT_DEPTH`` is set from the growth measured on the first placement to come nearest 50,000 placed
-cells. Throughput does not depend on it.
+Size. The plan took about 180 cells a sorter entry, so that ``SORT_DEPTH`` would move the count by about 1,500 cells from 32
+either way (24 to 40 accepted). The first placement (run r01) measured 59,302 placed cells and 8,023 flops at depth 32, and
+about 480 cells an entry. No accepted depth reaches 50,000 cells, so ``SORT_DEPTH`` is 24, the nearest, which placed 55,810
+cells (run r02). The planned size is corrected to about 56,000 placed cells before the clock tree and hold repair. Throughput
+does not depend on the depth.
 
 Vt. LVT is the base library. SLVT is held to 32% of the cells, counted by the project's own script.
 

@@ -1,0 +1,27 @@
+# SETTINGS
+NUM_THREADS ?= 8
+export NUM_THREADS
+SIGNOFF_CONFIG := signoff/tkm.toml
+
+.PHONY: all ci ci-function ci-early signoff model cases clean-build
+
+all: place
+
+include flow/flow.mk
+
+# FUNCTION
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+
+# EARLY TIMING CHECK ON THE PLACED DATABASE
+ci-early: build/tkm/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/tkm/place.odb --out build/ci/early
+
+ci: ci-function ci-flow ci-early
+
+# SIGN-OFF
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tkm

@@ -1,0 +1,226 @@
+# FLOW SETTINGS
+FLOW_BUILD ?= build/flow
+FLOW_OUT ?= build/tkm
+NUM_THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SORT_DEPTH ?=
+CLOCK_PERIOD_PS ?= 941
+CORE_UTILIZATION ?= 0.54
+BANK_CHANNEL ?= 28.0
+PLACE_DENSITY ?= 0.65
+SDC_FILE ?= constraints/tkm_func.sdc
+PYTHON_EXE ?= python3
+export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CLOCK_PERIOD_PS CORE_UTILIZATION BANK_CHANNEL PLACE_DENSITY
+export SDC_FILE
+
+OPENROAD := openroad -exit -no_init -no_splash
+OPENROAD_PYTHON := openroad -python -exit
+STAMPS := $(FLOW_BUILD)/stamps
+LOGS := $(FLOW_BUILD)/logs
+SETUP_FILES := flow/setup.tcl $(SDC_FILE)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they differ, so a stage
+# is redone when its inputs change and never for a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+# A stage's command runs with its log under the build folder, and its wall time is appended to the time table.
+define run
+	@mkdir -p $(LOGS) $(FLOW_OUT) $(FLOW_BUILD)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if $(2) > $(LOGS)/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/times.txt; \
+	else \
+	  tail -20 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# A constraint whose object list matches nothing is only a warning in OpenSTA, so each stage's log is searched.
+define no_unmatched
+	@if grep -E "WARNING STA-[0-9]+\] .* not found|STA-0471" $(LOGS)/$(1).log; then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn place cts grt route eco final views check-floorplan ci-flow clean-flow
+
+FORCE:
+
+# SYNTHESIS
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/vt_share.py,SORT_DEPTH=$(SORT_DEPTH) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
+
+# Every stage writes its result in the build folder and copies it out last, so that a failed check leaves no
+# result behind that make would take as current.
+$(FLOW_OUT)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(FLOW_BUILD)/synth
+	$(call run,synth,env SYNTH_DIR=$(FLOW_BUILD)/synth SYNTH_NETLIST=$(FLOW_BUILD)/synth/synth.v yosys -c flow/synth.tcl)
+	$(call run,synth_vt,python3 flow/vt_share.py $(FLOW_BUILD)/synth/synth.v)
+	@cat $(LOGS)/synth_vt.log
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ cells$$|Chip area" $(FLOW_BUILD)/synth/stat.txt
+	cp $(FLOW_BUILD)/synth/synth.v $@
+
+synth: $(FLOW_OUT)/synth.v
+
+# FLOORPLAN
+$(STAMPS)/floorplan: FORCE | $(FLOW_OUT)/synth.v
+	$(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.py flow/floorplan.py $(SETUP_FILES),CORE_UTILIZATION=$(CORE_UTILIZATION) BANK_CHANNEL=$(BANK_CHANNEL))
+
+$(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan
+	$(call run,floorplan_netlist,env STAGE_DB=$(FLOW_BUILD)/1_netlist.odb SYNTH_NETLIST=$(FLOW_OUT)/synth.v CORNERS=ss $(OPENROAD) flow/floorplan.tcl)
+	$(call no_unmatched,floorplan_netlist)
+	$(call run,floorplan_scan,$(OPENROAD_PYTHON) flow/scan_swap.py $(FLOW_BUILD)/1_netlist.odb $(FLOW_BUILD)/2_scan.odb)
+	$(call run,floorplan,$(OPENROAD_PYTHON) flow/floorplan.py $(FLOW_BUILD)/2_scan.odb $(FLOW_BUILD)/3_floorplan.odb)
+	@grep -E "^(core|keep-out|utilization)" $(LOGS)/floorplan.log
+	cp $(FLOW_BUILD)/3_floorplan.odb $@
+
+floorplan: $(FLOW_OUT)/floorplan.odb
+
+# POWER GRID
+$(STAMPS)/pdn: FORCE | $(FLOW_OUT)/floorplan.odb
+	$(call stamp,$(FLOW_OUT)/floorplan.odb flow/pdn.tcl $(SETUP_FILES),)
+
+$(FLOW_OUT)/pdn.odb: $(STAMPS)/pdn
+	$(call run,pdn,env PREVIOUS_DB=$(FLOW_OUT)/floorplan.odb STAGE_DB=$(FLOW_BUILD)/4_pdn.odb CORNERS=ss $(OPENROAD) flow/pdn.tcl)
+	cp $(FLOW_BUILD)/4_pdn.odb $@
+
+pdn: $(FLOW_OUT)/pdn.odb
+
+# PLACEMENT
+$(STAMPS)/place: FORCE | $(FLOW_OUT)/pdn.odb
+	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/report_place.tcl flow/vt_share.py \
+  flow/unit_map.py flow/picture.py $(SETUP_FILES),PLACE_DENSITY=$(PLACE_DENSITY) SORT_DEPTH=$(SORT_DEPTH))
+
+$(FLOW_OUT)/place.odb: $(STAMPS)/place
+	$(call run,place_global,env PREVIOUS_DB=$(FLOW_OUT)/pdn.odb STAGE_DB=$(FLOW_BUILD)/5_global.odb CORNERS=ss $(OPENROAD) flow/place_global.tcl)
+	$(call run,place_scan,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/5_global.odb $(FLOW_BUILD)/5_scan.odb $(FLOW_BUILD)/reports/scan_chains.txt)
+	$(call run,place_opt,env PREVIOUS_DB=$(FLOW_BUILD)/5_scan.odb STAGE_DB=$(FLOW_BUILD)/5_place.odb CORNERS=ss $(OPENROAD) flow/place_opt.tcl)
+	$(call no_unmatched,place_opt)
+	$(call run,place_report,env PREVIOUS_DB=$(FLOW_BUILD)/5_place.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ss $(OPENROAD) flow/report_place.tcl)
+	$(call run,place_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/5_place.odb)
+	$(call run,place_map,$(OPENROAD_PYTHON) flow/unit_map.py $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/reports/place_units.txt)
+	$(call run,place_picture,$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/reports/place_units.txt $(FLOW_OUT)/place.png)
+	@grep SLVT $(LOGS)/place_vt.log
+	@cat $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/reports/place_summary.txt
+	cp $(FLOW_BUILD)/5_place.odb $@
+
+place: $(FLOW_OUT)/place.odb
+
+# CLOCK TREE
+# Setup is repaired at SS and hold at FF in one session. The clock report reads one corner a session.
+$(STAMPS)/cts: FORCE | $(FLOW_OUT)/place.odb
+	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),)
+
+$(FLOW_OUT)/cts.odb: $(STAMPS)/cts
+	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
+	$(call no_unmatched,cts)
+	$(call run,cts_clock_ss,env PREVIOUS_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ss $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,cts_clock_ff,env PREVIOUS_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ff $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,cts_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/6_cts.odb)
+	@grep SLVT $(LOGS)/cts_vt.log
+	@cat $(FLOW_BUILD)/reports/cts_summary.txt $(FLOW_BUILD)/reports/clock_ss.txt
+	cp $(FLOW_BUILD)/6_cts.odb $@
+
+cts: $(FLOW_OUT)/cts.odb
+
+# GLOBAL ROUTE
+# Global routing fails on any overflow.
+$(STAMPS)/grt: FORCE | $(FLOW_OUT)/cts.odb
+	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl $(SETUP_FILES),)
+
+$(FLOW_OUT)/grt.odb: $(STAMPS)/grt
+	$(call run,grt,env PREVIOUS_DB=$(FLOW_OUT)/cts.odb STAGE_DB=$(FLOW_BUILD)/7_grt.odb GUIDE_FILE=$(FLOW_BUILD)/7_grt.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/grt.tcl)
+	$(call no_unmatched,grt)
+	$(call run,grt_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/7_grt.odb)
+	@grep -E "^\[INFO GRT-0(096|097)\]|Total overflow|^Total " $(LOGS)/grt.log | tail -4
+	@grep SLVT $(LOGS)/grt_vt.log
+	@cat $(FLOW_BUILD)/reports/grt_summary.txt
+	cp $(FLOW_BUILD)/7_grt.guide $(FLOW_BUILD)/route.guide
+	cp $(FLOW_BUILD)/7_grt.odb $@
+
+grt: $(FLOW_OUT)/grt.odb
+
+# DETAILED ROUTE
+# The router runs on eight threads whatever NUM_THREADS says, so that its run time stays comparable.
+ROUTE_THREADS := 8
+
+$(STAMPS)/route: FORCE | $(FLOW_OUT)/grt.odb
+	$(call stamp,$(FLOW_OUT)/grt.odb $(FLOW_BUILD)/route.guide flow/route.tcl $(SETUP_FILES),)
+
+$(FLOW_OUT)/route.odb: $(STAMPS)/route
+	$(call run,route,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/grt.odb STAGE_DB=$(FLOW_BUILD)/8_route.odb STAGE_SPEF=$(FLOW_BUILD)/8_route.spef GUIDE_FILE=$(FLOW_BUILD)/route.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/route.tcl)
+	@grep -E "DRT-0199|Number of violations" $(LOGS)/route.log | tail -2
+	@cat $(FLOW_BUILD)/reports/route_summary.txt
+	cp $(FLOW_BUILD)/8_route.odb $@
+
+route: $(FLOW_OUT)/route.odb
+
+# ECO
+# The routed block is repaired with its extracted parasitics, and only the nets of changed cells are routed again.
+$(STAMPS)/eco: FORCE | $(FLOW_OUT)/route.odb
+	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl $(SETUP_FILES),)
+
+$(FLOW_OUT)/eco.odb: $(STAMPS)/eco
+	$(call run,eco,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/route.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef STAGE_DB=$(FLOW_BUILD)/9_eco.odb STAGE_SPEF=$(FLOW_BUILD)/9_eco.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_eco.odb)
+	@grep -E "^ECO:" $(LOGS)/eco.log
+	@grep SLVT $(LOGS)/eco_vt.log
+	@cat $(FLOW_BUILD)/reports/eco_summary.txt
+	cp $(FLOW_BUILD)/9_eco.odb $@
+
+eco: $(FLOW_OUT)/eco.odb
+
+# FINISH
+# Fill goes in after the ECO, so the final database, DEF and GDS all come from the repaired block.
+# The SRAM has no layout of its own, so its cell stays empty in the GDS.
+$(STAMPS)/final: FORCE | $(FLOW_OUT)/eco.odb
+	$(call stamp,$(FLOW_OUT)/eco.odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py $(SETUP_FILES),)
+
+$(FLOW_OUT)/final.gds: $(STAMPS)/final
+	$(call run,finish,env PREVIOUS_DB=$(FLOW_OUT)/eco.odb STAGE_DB=$(FLOW_BUILD)/10_final.odb STAGE_DEF=$(FLOW_BUILD)/10_final.def STAGE_NETLIST=$(FLOW_BUILD)/10_final.v CORNERS=ss $(OPENROAD) flow/finish.tcl)
+	$(call run,klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(FLOW_BUILD))
+	$(call run,gds,env GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=tkm -rd in_def=$(FLOW_BUILD)/10_final.def -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/10_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -E "^\[ERROR\]" $(LOGS)/gds.log; then echo "gds: stream errors"; exit 1; fi
+	$(call run,power_sources,$(OPENROAD_PYTHON) flow/power_sources.py $(FLOW_BUILD)/10_final.odb $(FLOW_OUT)/power_sources.txt)
+	$(call run,final_picture,$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/10_final.gds $(FLOW_OUT)/final.png)
+	cp $(FLOW_BUILD)/10_final.odb $(FLOW_OUT)/final.odb
+	cp $(FLOW_BUILD)/10_final.def $(FLOW_OUT)/final.def
+	cp $(FLOW_BUILD)/10_final.v $(FLOW_OUT)/final.v
+	cp $(FLOW_BUILD)/10_final.gds $@
+
+final: $(FLOW_OUT)/final.gds
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own corner, from an SDC without the driving cell.
+VIEW_DIR ?= build/views
+
+views: $(FLOW_OUT)/final.gds flow/views_physical.tcl flow/views_timing.tcl flow/views_sdc.tcl
+	@mkdir -p $(VIEW_DIR) $(FLOW_BUILD)/views
+	grep -v set_driving_cell constraints/tkm_func.sdc > $(FLOW_BUILD)/views/tkm_func_model.sdc
+	$(call run,views_physical,env PREVIOUS_DB=$(FLOW_OUT)/final.odb VIEW_DIR=$(VIEW_DIR) CORNERS=ss $(OPENROAD) flow/views_physical.tcl)
+	$(call run,views_ss,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ss $(OPENROAD) flow/views_timing.tcl)
+	$(call run,views_ff,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ff $(OPENROAD) flow/views_timing.tcl)
+	$(call run,views_sdc_func,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_func.sdc SDC_FILE=constraints/tkm_func.sdc CORNERS=ss $(OPENROAD) flow/views_sdc.tcl)
+	$(call run,views_sdc_shift,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_shift.sdc SDC_FILE=constraints/tkm_shift.sdc CORNERS=ss $(OPENROAD) flow/views_sdc.tcl)
+	cp $(FLOW_OUT)/final.gds $(VIEW_DIR)/tkm.gds
+	@for view in tkm.gds tkm.lef tkm.v tkm.spef tkm_ss.lib tkm_ff.lib tkm_func.sdc tkm_shift.sdc; do \
+	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
+	@ls -l $(VIEW_DIR)
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW_OUT)/place.odb
+	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_OUT)/floorplan.odb --placed $(FLOW_OUT)/place.odb)
+	@grep -E "^(PASS|FAIL)|passed|failed" $(LOGS)/check_floorplan.log
+
+ci-flow: check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_BUILD) $(FLOW_OUT)

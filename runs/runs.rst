@@ -1,0 +1,42 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+     - loop slack (ps)
+     - record
+   * - r01
+     - 390b4f2
+     - placement
+     - +0.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,905
+     - 59,302
+     - +351.5
+     - ``r01_trial_place.rst``
+   * - r02
+     - 7cfca9d
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,448
+     - 55,810
+     - +364.5
+     - ``r02_depth24_place.rst``
