@@ -131,8 +131,11 @@ module tkm_aligner (
 
   // NEXT WINDOW
   // The lowest head window among the lanes still running. A finished lane sorts above every window.
+  // The first level of the pick is registered. The heads and lane_done cannot change from the cycle of
+  // window_close to the cycle of window_pick, so the registered level is current when the pick uses it.
   logic [7:0][14:0] key;
   logic [3:0][14:0] key_level1;
+  logic [3:0][14:0] key_level1_q;
   logic [1:0][14:0] key_level2;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [14:0]      key_lowest;
@@ -146,9 +149,13 @@ module tkm_aligner (
       key_level1[i] = (key[2*i+1] < key[2*i]) ? key[2*i+1] : key[2*i];
     end
     for (int i = 0; i < 2; i++) begin
-      key_level2[i] = (key_level1[2*i+1] < key_level1[2*i]) ? key_level1[2*i+1] : key_level1[2*i];
+      key_level2[i] = (key_level1_q[2*i+1] < key_level1_q[2*i]) ? key_level1_q[2*i+1] : key_level1_q[2*i];
     end
     key_lowest = (key_level2[1] < key_level2[0]) ? key_level2[1] : key_level2[0];
+  end
+
+  always_ff @(posedge clk) begin
+    key_level1_q <= key_level1;
   end
 
   // HALVES
@@ -369,6 +376,7 @@ module tkm_aligner (
       assert (!(start && busy));
       assert (!(window_open && (window_pick || window_wait)));
       assert (!(window_pick && head_release != '0));
+      assert (!(window_pick && key_level1_q != key_level1));
       assert (!(sweep_start && !sweeping));
       for (int l = 0; l < 8; l++) begin
         assert (!(lane_done[l] && head_valid[l]));

@@ -87,8 +87,8 @@ module tkm_ingress (
   assign discarding = discard != '0;
 
   // INGRESS AND SKID REGISTERS
-  // The ingress register is the lane's output. The skid register fills only when the lane takes a posting
-  // while the ingress register holds one that is not popped.
+  // The ingress register is the lane's output. The skid register loads on every push, so that its enable does
+  // not wait for lane_pop, and it is read only while the lane holds two postings.
   logic [7:0][31:0] skid_data;
   logic [7:0]       skid_last;
   logic [7:0][3:0]  skid_stamp;
@@ -108,7 +108,7 @@ module tkm_ingress (
       end else begin
         lane_wait[l] <= 1'b1;
       end
-      if (push[l] && count[l] == 2'd1 && !lane_pop[l]) begin
+      if (push[l]) begin
         skid_data[l] <= post_data[32 * l +: 32];
         skid_last[l] <= post_last[l];
         skid_stamp[l] <= track_time;
