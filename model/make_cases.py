@@ -178,24 +178,27 @@ def saturation_banks(rng):
     return query
 
 
-# Query n puts one document on words 2n and 2n+1 of both halves of every bank, each hit by two lanes, so that 32
-# queries show every accumulator word in the results. Up to four words before them hold low rising scores that all
-# survive the prune, so the sweep waits on the target words while they are valid.
+# Query n puts one document on word n of every bank in window 0 (half 0) and in window 1 (half 1), each hit by two
+# lanes, so that 64 queries show every accumulator word in the results. Up to four words before them hold low rising
+# scores that all survive the prune, so the sweep waits on the words around the targets while they are valid. Windows
+# 2 and 3 reuse both halves with one low posting each, so a word that the sweep of window 0 or 1 left valid shows its
+# old score under a document of window 2 or 3, above every filler.
 def address_sweep(rng, step):
     lanes = [[] for _ in range(LANES)]
     for window in range(2):
         rank = 64 * window
-        for word in range(max(0, 2 * step - 4), 2 * step):
+        for word in range(max(0, step - 4), step):
             for slot in range(2):
                 for bank in range(LANES):
                     rank += 1
                     lanes[bank].append((window * WINDOW + 16 * word + 8 * slot + bank, rank))
-        for word in (2 * step, 2 * step + 1):
-            for bank in range(LANES):
-                slot = (word + window + bank) & 1
-                document = window * WINDOW + 16 * word + 8 * slot + bank
-                lanes[bank].append((document, rng.randint(100, 255)))
-                lanes[(bank + 3) % LANES].append((document, rng.randint(100, 255)))
+        for bank in range(LANES):
+            slot = (step + window + bank) & 1
+            document = window * WINDOW + 16 * step + 8 * slot + bank
+            lanes[bank].append((document, rng.randint(100, 255)))
+            lanes[(bank + 3) % LANES].append((document, rng.randint(100, 255)))
+    for window in (2, 3):
+        lanes[0].append((window * WINDOW + 16 * ((step + 32) % 64), 1))
     query = Query(0xFF, 0, [1] * LANES)
     query.lanes = [sorted(lane) for lane in lanes]
     return query
@@ -292,7 +295,7 @@ def cases():
         "window_reuse": (24, window_reuse),
         "saturation_banks": (25, saturation_banks),
     }
-    for step in range(32):
+    for step in range(64):
         table[f"sweep_{step:02d}"] = (100 + step, lambda rng, step=step: address_sweep(rng, step))
     return table
 
