@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/tkm.toml
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # FUNCTION
 cases:
@@ -23,5 +24,9 @@ ci-early: build/tkm/place.odb
 ci: ci-function ci-flow ci-early
 
 # SIGN-OFF
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tkm
+# The own checks run even when the signoff verdict fails, so that one run lists every miss.
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
