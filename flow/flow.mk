@@ -166,10 +166,10 @@ route: $(FLOW_OUT)/route.odb
 # ECO
 # The routed block is repaired with its extracted parasitics, and only the nets of changed cells are routed again.
 $(STAMPS)/eco: FORCE | $(FLOW_OUT)/route.odb
-	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef $(FLOW_BUILD)/reports/route_drc.rpt flow/eco.tcl $(SETUP_FILES),)
 
 $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
-	$(call run,eco,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/route.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef STAGE_DB=$(FLOW_BUILD)/9_eco.odb STAGE_SPEF=$(FLOW_BUILD)/9_eco.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/route.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef ROUTE_DRC=$(FLOW_BUILD)/reports/route_drc.rpt STAGE_DB=$(FLOW_BUILD)/9_eco.odb STAGE_SPEF=$(FLOW_BUILD)/9_eco.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
 	$(call run,eco_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_eco.odb)
 	@grep -E "^ECO:" $(LOGS)/eco.log
 	@grep SLVT $(LOGS)/eco_vt.log
@@ -179,13 +179,15 @@ $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
 eco: $(FLOW_OUT)/eco.odb
 
 # FINISH
-# Fill goes in after the ECO, so the final database, DEF and GDS all come from the repaired block.
-# The SRAM has no layout of its own, so its cell stays empty in the GDS.
-$(STAMPS)/final: FORCE | $(FLOW_OUT)/eco.odb
-	$(call stamp,$(FLOW_OUT)/eco.odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py $(SETUP_FILES),)
+# Fill goes in last, on the routed block or on its ECO as FINAL_FROM says, so that the final database, DEF and
+# GDS all come from one block. The SRAM has no layout of its own, so its cell stays empty in the GDS.
+FINAL_FROM ?= route
+
+$(STAMPS)/final: FORCE | $(FLOW_OUT)/$(FINAL_FROM).odb
+	$(call stamp,$(FLOW_OUT)/$(FINAL_FROM).odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py $(SETUP_FILES),FINAL_FROM=$(FINAL_FROM))
 
 $(FLOW_OUT)/final.gds: $(STAMPS)/final
-	$(call run,finish,env PREVIOUS_DB=$(FLOW_OUT)/eco.odb STAGE_DB=$(FLOW_BUILD)/10_final.odb STAGE_DEF=$(FLOW_BUILD)/10_final.def STAGE_NETLIST=$(FLOW_BUILD)/10_final.v CORNERS=ss $(OPENROAD) flow/finish.tcl)
+	$(call run,finish,env PREVIOUS_DB=$(FLOW_OUT)/$(FINAL_FROM).odb STAGE_DB=$(FLOW_BUILD)/10_final.odb STAGE_DEF=$(FLOW_BUILD)/10_final.def STAGE_NETLIST=$(FLOW_BUILD)/10_final.v CORNERS=ss $(OPENROAD) flow/finish.tcl)
 	$(call run,klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(FLOW_BUILD))
 	$(call run,gds,env GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=tkm -rd in_def=$(FLOW_BUILD)/10_final.def -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/10_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -E "^\[ERROR\]" $(LOGS)/gds.log; then echo "gds: stream errors"; exit 1; fi

@@ -1,4 +1,4 @@
-include = "signoff/tkm.limits.toml"
+include = ["signoff/tkm.limits.toml", "signoff/tkm_power.toml"]
 design = "design.json"
 patience = 4
 

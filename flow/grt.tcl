@@ -1,0 +1,27 @@
+source flow/setup.tcl
+load_stage $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -guide_file $::env(GUIDE_FILE) -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_first
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_final.rpt -guide_file $::env(GUIDE_FILE)
+global_connect
+estimate_parasitics -global_routing
+require_clean_setup
+report_stage grt
+
+
+write_db $::env(STAGE_DB)

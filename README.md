@@ -5,7 +5,7 @@ documents in score order. Postings are weighted, routed through an 8x8 crossbar 
 window, pruned against a one-cycle threshold loop and insertion-sorted. It is hardened flat on ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with eight `fakeregfile_128x64` two-port SRAMs.
 
-![placed layout](runs/r02_place.png)
+![routed layout](runs/r03_final.png)
 
 Status: **not signed off.** The design is placed at full size with SS timing met at placement. Clock tree, routing and the
 whole sign-off run are in progress; see "Open" below. Figures are from commit `FIGURES_COMMIT`.
