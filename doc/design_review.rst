@@ -71,12 +71,13 @@ are named by their plusargs in ``design.json``.
      - At 0.095 um2 a cell the plan cannot pay for its own scan flops, and the outline would start at 61 to 66%.
      - Area from the register count plus about 0.09 um2 a cell, about 159.5 x 106.3 um. The outline is fixed from the
        scan-mapped netlist.
-     - floorplan run records in ``runs/``, ``scripts/check_floorplan.py``
+     - runs r01 and r02, ``scripts/check_floorplan.py``
    * - R11
      - serious
      - A 20 um channel between facing macros must hold about 800 flops, 640 hold buffers and the bank logic, 67 to 72% dense.
      - Channels of about 28 um, sweep FIFOs at the channel mouths.
-     - placement run records in ``runs/`` (channel density)
+     - run r03: the channels route with no overflow and 0 router violations. The channel density itself was not
+       measured.
    * - R12
      - serious
      - The plan takes 16 mW for the SRAMs, but the macro Liberty charges 5.7 mW a macro with free clocks, and the 2 mW a macro
@@ -93,7 +94,7 @@ are named by their plusargs in ``design.json``.
      - minor
      - ``SORT_DEPTH`` moves the count less than placement adds, so a synthesis count misses the placed target.
      - ``SORT_DEPTH`` is set from the growth measured on the first placement.
-     - placement run records in ``runs/``
+     - runs r01 and r02
    * - R15
      - minor
      - The plan's utilization and signoff's ``utilisation_pct`` differ by about four points.
