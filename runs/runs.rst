@@ -40,3 +40,27 @@ Runs
      - 55,810
      - +364.5
      - ``r02_depth24_place.rst``
+   * - r03
+     - 17f9818
+     - detailed route, GDS
+     - -1.2
+     - -5.2
+     - +0.2 (FF)
+     - 0
+     - 0 (router)
+     - 7,944
+     - 59,908
+     - +385.7
+     - ``r03_route.rst``
+   * - r04
+     - 17f9818
+     - whole sign-off on r03
+     - -1.2
+     - -5.2
+     - +0.2 (FF)
+     - 0
+     - 86 (M6.W.3, M7.W.3)
+     - 7,944
+     - 59,908
+     - +360.5
+     - ``r04_signoff.rst``
