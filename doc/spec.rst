@@ -207,11 +207,21 @@ Modes:
      - 1
      - both at 10 ns. Clock gates are open.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder would put the clock gates of the SRAM clocks on a separate early tree. The flow takes the sixteen SRAM
+gates off before the tree is built, sizes them up (``ICGx8DC``) because an ``ICGx1`` gave 240 ps of slew at the macro pin,
+and hangs each one on the register tree two buffers above the nearest register of its own bank. The macro clock pins then
+see the clock slightly ahead of the registers (273 ps against a register mean of 297 ps at SS, run r04), which suits the
+50 ps hold requirement of the macro inputs. Timing repair after the tree uses a hold margin of 10 ps at FF.
+
 Design for test
 ~~~~~~~~~~~~~~~
 
 Every flop but the four asynchronous reset-synchronizer flops (``DFFASRHQNx1``) is a scan flop (``SDFHx1``). Clock gates are ``ICGx1`` cells of the LVT library. The flow swaps the flops and stitches
-eight chains by placement, one clock domain per chain: seven in ``core_clk`` and one in ``apb_clk``. No chain ends on a
+eight chains by placement, one clock domain per chain: seven in ``core_clk`` of 1,088 flops each and one of 81 flops in
+``apb_clk`` (run r04). No chain ends on a
 synchronizer's first stage. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation
 allows for it. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
