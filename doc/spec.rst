@@ -219,11 +219,11 @@ see the clock slightly ahead of the registers (273 ps against a register mean of
 Design for test
 ~~~~~~~~~~~~~~~
 
-Every flop but the four asynchronous reset-synchronizer flops (``DFFASRHQNx1``) is a scan flop (``SDFHx1``). Clock gates are ``ICGx1`` cells of the LVT library. The flow swaps the flops and stitches
-eight chains by placement, one clock domain per chain: seven in ``core_clk`` of 1,088 flops each and one of 81 flops in
-``apb_clk`` (run r04). No chain ends on a
-synchronizer's first stage. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation
-allows for it. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+Every flop but the four asynchronous reset-synchronizer flops (``DFFASRHQNx1``) is a scan flop (``SDFHx1``). Clock gates are
+LVT ``ICG`` cells. The flow swaps the flops and stitches eight chains by placement, one clock domain per chain: seven in
+``core_clk`` of 1,088 flops each and one of 81 flops in ``apb_clk`` (run r04). No chain ends on a synchronizer's first
+stage. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation allows for it.
+The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
