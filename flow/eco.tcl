@@ -3,131 +3,169 @@ load_stage $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # EXTRACTED PARASITICS
-# The incremental global router takes its routes from the detailed wiring and then follows every change. Nets
-# that the repair changes are estimated from placement, since the resizer cannot build them from those routes
-# (RSZ-0074), and every other net keeps its extracted parasitics.
-global_route -start_incremental
-estimate_parasitics -placement
+# A swap between the LVT and SLVT flavours of a cell keeps its footprint and pin shapes, so the routed wires and
+# their extraction stay valid and nothing is routed again.
 foreach corner [split $::env(CORNERS)] {
   read_spef -corner $corner $::env(ROUTE_SPEF)
 }
-est::set_parasitics_src placement
+set slow [lindex [split $::env(CORNERS)] 0]
+set fast [lindex [split $::env(CORNERS)] end]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set slvt_limit 32.0
 report_stage eco_start
 
-# CELLS BEFORE THE REPAIR
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets [$net getName]
-    }
+# CELL COUNTS
+proc logic_cells {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$master isBlock]} continue
+    incr cells
+    if {[regexp {_SL$} [$master getName]]} { incr slvt }
   }
-  return $nets
+  return [list $cells $slvt]
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [signal_nets $inst]]
+proc slack_ps {corner min_max} {
+  set scene [sta::find_scene $corner]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
 }
 
-# REPAIR
-repair_design -verbose
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
-
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new, resized and rewired cells move. A swap between
-# the LVT and SLVT flavours of one cell keeps the layout, so such a cell stays locked and keeps its wires.
-proc footprint {master_name} {
-  return [regsub {_ASAP7_75t_(L|SL)$} $master_name ""]
-}
-
-set touched {}
-set vt_swaps 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master_name [[$inst getMaster] getName]
-  set unchanged 0
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] old_master old_nets
-    if {[footprint $old_master] eq [footprint $master_name] && $old_nets eq [signal_nets $inst]} {
-      set unchanged 1
-      if {$old_master ne $master_name} {
-        incr vt_swaps
+# PATH STAGES
+# A path is walked back from the pin ahead of its endpoint to its launching register or port. Registers, clock
+# gates, the SRAM and clock tree cells are left out: a faster register or clock buffer would shorten hold paths in
+# both modes.
+proc path_stages {path_end} {
+  set points {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]} break
+    set arrival [[sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] arrival]
+    set points [linsert $points 0 [list $inst $pin [sta::time_sta_ui $arrival]]]
+  }
+  set stages {}
+  set previous {}
+  foreach point $points {
+    lassign $point inst pin arrival
+    if {[$pin is_driver] && $previous ne "" && [lindex $previous 0] eq $inst} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        lappend stages [list $inst [expr {$arrival - [lindex $previous 2]}]]
       }
     }
+    set previous $point
   }
-  if {$unchanged} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  return [lsort -real -decreasing -index 1 $stages]
+}
+
+proc slvt_twin {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+    return NULL
+  }
+  return [$db findMaster $twin]
+}
+
+proc swap {inst master} {
+  if {![$inst swapMaster $master]} {
+    error "swapMaster failed on [$inst getName] to [$master getName]"
+  }
+}
+
+# SWAP ROUNDS
+# Each round takes every endpoint below the setup margin at the slow corner and moves the two slowest stages of its
+# worst path to SLVT. Any swap that lies on a hold path below zero at the fast corner is undone and barred from
+# later rounds, and if the misses lie elsewhere the whole round is undone.
+set stages_per_path 2
+set max_rounds 40
+set hold_floor [expr {min(0.0, [lindex [slack_ps $fast min] 0])}]
+set barred [dict create]
+set swapped [dict create]
+set round 0
+while {$round < $max_rounds} {
+  lassign [slack_ps $slow max] setup_wns setup_tns
+  if {$setup_wns >= $setup_margin} break
+  incr round
+
+  set path_ends [find_timing_paths -path_delay max -corner $slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
+  lassign [logic_cells] cells slvt
+  set room [expr {int(floor($slvt_limit * $cells / 100.0)) - $slvt}]
+  set round_swaps [dict create]
+  foreach path_end $path_ends {
+    set taken 0
+    foreach stage [path_stages $path_end] {
+      if {$taken >= $stages_per_path || [dict size $round_swaps] >= $room} break
+      set inst [lindex $stage 0]
+      set name [$inst getName]
+      if {[dict exists $barred $name] || [dict exists $round_swaps $name]} continue
+      set twin [slvt_twin $inst]
+      if {$twin eq "NULL"} continue
+      dict set round_swaps $name [list $inst [$inst getMaster]]
+      swap $inst $twin
+      incr taken
     }
-  } else {
-    lappend touched $inst
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  if {[dict size $round_swaps] == 0} {
+    puts "ECO: round $round found no cell left to swap on [llength $path_ends] endpoints below the margin"
+    break
   }
-}
-check_placement -verbose
-global_connect
 
-# REROUTE
-# Every net on a new, resized, rewired or removed cell loses its wires and is routed again.
-set net_names [dict create]
-foreach inst $touched {
-  foreach name [signal_nets $inst] {
-    dict set net_names $name 1
-  }
-}
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-    foreach net_name [lindex $entry 1] {
-      dict set net_names $net_name 1
+  # Hold check
+  set undone 0
+  while {[lindex [slack_ps $fast min] 0] < $hold_floor && [dict size $round_swaps] > 0} {
+    set hold_ends [find_timing_paths -path_delay min -corner $fast -slack_max [expr {$hold_floor - 1e-3}] -group_path_count 1000 -endpoint_path_count 1]
+    set culprits {}
+    foreach path_end $hold_ends {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} continue
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {[dict exists $round_swaps $name]} {
+          lappend culprits $name
+        }
+      }
+    }
+    if {[llength $culprits] == 0} {
+      set culprits [dict keys $round_swaps]
+    }
+    foreach name [lsort -unique $culprits] {
+      lassign [dict get $round_swaps $name] inst master
+      swap $inst $master
+      dict unset round_swaps $name
+      dict set barred $name 1
+      incr undone
     }
   }
+  dict for {name entry} $round_swaps {
+    dict set swapped $name [[lindex $entry 1] getName]
+  }
+
+  lassign [slack_ps $slow max] setup_wns setup_tns
+  lassign [slack_ps $fast min] hold_wns hold_tns
+  lassign [logic_cells] cells slvt
+  puts [format "ECO: round %d, %d endpoints below %.0f ps, %d swaps kept, %d undone for hold, setup WNS %.1f ps TNS %.1f ps at %s, hold WNS %.1f ps TNS %.1f ps at %s, SLVT %.2f%%" \
+    $round [llength $path_ends] $setup_margin [dict size $round_swaps] $undone $setup_wns $setup_tns $slow $hold_wns $hold_tns $fast \
+    [expr {100.0 * $slvt / $cells}]]
+  if {[dict size $round_swaps] == 0 && $undone == 0} break
 }
 
-# Nets that the router left with a violation are routed again too.
-set drc_nets 0
-set drc_report [open $::env(ROUTE_DRC)]
-foreach line [split [read $drc_report] "\n"] {
-  foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
-    dict set net_names $net_name 1
-    incr drc_nets
-  }
+# SWAP LIST
+file mkdir $::env(REPORT_DIR)
+set swap_list [open $::env(REPORT_DIR)/eco_swaps.txt w]
+dict for {name old_master} $swapped {
+  puts $swap_list "$name $old_master [[[$block findInst $name] getMaster] getName]"
 }
-close $drc_report
+close $swap_list
+lassign [slack_ps $slow max] setup_wns setup_tns
+puts [format "ECO: %d rounds, %d cells to SLVT, %d barred for hold, setup WNS %.1f ps against a margin of %.0f ps" \
+  $round [dict size $swapped] [dict size $barred] $setup_wns $setup_margin]
 
-set rerouted 0
-foreach name [dict keys $net_names] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  incr rerouted
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [llength $touched] new, resized or rewired cells, $vt_swaps threshold swaps, $removed removed, $drc_nets nets with violations, $rerouted nets to reroute"
-# The detailed router keeps the wires that are left and routes only the nets without them.
-global_route -end_incremental
-if {$rerouted > 0} {
-  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-}
 write_db $::env(STAGE_DB)
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_SPEF)
-foreach corner [split $::env(CORNERS)] {
-  read_spef -corner $corner $::env(STAGE_SPEF)
-}
 report_stage eco

@@ -164,24 +164,31 @@ $(FLOW_OUT)/route.odb: $(STAMPS)/route
 route: $(FLOW_OUT)/route.odb
 
 # ECO
-# The routed block is repaired with its extracted parasitics, and only the nets of changed cells are routed again.
+# Cells on the paths that miss setup at SS by less than the margin swap to their SLVT twins in place on the routed
+# block. The twins share footprint and pin shapes, so no net is routed again and the routed extraction still holds.
+# Shift mode is then timed on the swapped block at both corners.
+ECO_SETUP_MARGIN ?= 10
+
 $(STAMPS)/eco: FORCE | $(FLOW_OUT)/route.odb
-	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef $(FLOW_BUILD)/reports/route_drc.rpt flow/eco.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 
 $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
-	$(call run,eco,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/route.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef ROUTE_DRC=$(FLOW_BUILD)/reports/route_drc.rpt STAGE_DB=$(FLOW_BUILD)/9_eco.odb STAGE_SPEF=$(FLOW_BUILD)/9_eco.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,env PREVIOUS_DB=$(FLOW_OUT)/route.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DB=$(FLOW_BUILD)/9_eco.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
+	$(call no_unmatched,eco)
+	$(call run,eco_shift,env PREVIOUS_DB=$(FLOW_BUILD)/9_eco.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef SDC_FILE=constraints/tkm_shift.sdc STAGE_NAME=eco_shift REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco_shift.tcl)
+	$(call no_unmatched,eco_shift)
 	$(call run,eco_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_eco.odb)
 	@grep -E "^ECO:" $(LOGS)/eco.log
 	@grep SLVT $(LOGS)/eco_vt.log
-	@cat $(FLOW_BUILD)/reports/eco_summary.txt
+	@cat $(FLOW_BUILD)/reports/eco_start_summary.txt $(FLOW_BUILD)/reports/eco_summary.txt $(FLOW_BUILD)/reports/eco_shift_summary.txt
 	cp $(FLOW_BUILD)/9_eco.odb $@
 
 eco: $(FLOW_OUT)/eco.odb
 
 # FINISH
-# Fill goes in last, on the routed block or on its ECO as FINAL_FROM says, so that the final database, DEF and
-# GDS all come from one block. The SRAM has no layout of its own, so its cell stays empty in the GDS.
-FINAL_FROM ?= route
+# Fill goes in last, on the ECO block or on the routed one as FINAL_FROM says, so that the final database, DEF,
+# netlist and GDS all come from one block. The SRAM has no layout of its own, so its cell stays empty in the GDS.
+FINAL_FROM ?= eco
 
 $(STAMPS)/final: FORCE | $(FLOW_OUT)/$(FINAL_FROM).odb
 	$(call stamp,$(FLOW_OUT)/$(FINAL_FROM).odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py $(SETUP_FILES),FINAL_FROM=$(FINAL_FROM))

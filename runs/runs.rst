@@ -64,3 +64,15 @@ Runs
      - 59,908
      - +360.5
      - ``r04_signoff.rst``
+   * - r05
+     - 17f9818
+     - ECO on r03, whole sign-off
+     - +11.4
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 86 (M6.W.3, M7.W.3)
+     - 7,944
+     - 59,908
+     - +360.5
+     - ``r05_eco_signoff.rst``
