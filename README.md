@@ -7,23 +7,24 @@ SS, 0.63 V, 100 C) with eight `fakeregfile_128x64` two-port SRAMs.
 
 ![routed layout](runs/r03_final.png)
 
-**Status: not signed off.** The full-size design is routed to GDS and has had one whole sign-off run (r04): 23 checks pass and
-six fail, each listed in `signoff/pending` with its figure and cause. The RTL is frozen. Figures below come from the RTL of
-commit 17f9818 (unchanged since), with the layout of run r03.
+**Status: not signed off.** The full-size design is routed to GDS, closed in setup and hold by a scripted ECO, and has had
+two whole sign-off runs (r04, r05). In r05, 23 checks pass and four stay open (`electrical`, `clocks`, `drc`, `ir`), each
+listed in `signoff/pending` with its figure and cause. The RTL is frozen. Figures below come from the RTL of commit
+17f9818 (unchanged since) with the layout of runs r03 and r05; the flow files are those of commit f07033a.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | -1.2 ps, TNS -5.2 ps (8 endpoints) | r04 |
-| hold at FF and SS, both modes | slack >= 0 | +0.2 ps (FF) | r04 |
+| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | +11.4 ps after the ECO (-1.2 ps before it) | r05 |
+| hold at FF and SS, both modes | slack >= 0 | +0.2 ps (FF) | r05 |
 | `shift` mode at 10 ns | slack >= 0 | setup +381 ps, hold +0.2 ps | r04 |
 | threshold loop, one cycle, no exception | slack >= 0 | +360.5 ps, 145 cells in 7.0 x 10.6 um | r04 |
 | sustained throughput, uniform random lists | >= 4.0 postings a cycle | 4.86 (32,722 in 6,734 cycles) | r04 (`test=workload`) |
 | peak throughput, conflict-free lanes | 8 postings a cycle | 8 for 384 cycles | bench `test=peak` |
 | placed cells | about 50,000 | 55,810 placed, 59,908 routed, at `SORT_DEPTH` 24 | r02, r03 |
 | utilization at floorplan (core less keep-out) | 54% | 53.97% | r04 |
-| SLVT share | <= 32% | 0.2% | r04 |
+| SLVT share | <= 32% | 0.4% | r05 |
 | static IR drop per rail | <= 2% | VDD within, VSS 2.23% | r04 |
 | slew, capacitance, fanout | Liberty and SDC | `scan_en` unbuffered, 7,698 pins over | r04 |
 | port-register skew, `core_clk` | <= 47.05 ps | 57 ps | r04 |
@@ -91,18 +92,20 @@ Closed:
   above their bars.
 - Flow from RTL to GDS and hand-off views. Placed timing met, routed with no overflow and no router violation.
 - First whole sign-off run with every miss listed (r04). RTL freeze.
+- Setup at SS, by an in-place threshold-voltage ECO on the routed block (r05). Sign-off figures recorded in
+  `runs/signoff.csv`.
 
 Open (each in `signoff/pending`):
 
-- Setup at SS misses by 1.2 ps on the lane stall chain. The scripted ECO stage on the routed database is being brought up,
-  since `repair_timing` on a routed database fails in this OpenROAD version.
 - `scan_en` is unbuffered, because the flow timed it under case analysis.
 - Port-register skew of `core_clk` is 57 ps against 47 ps.
 - The M6 and M7 pin shapes break the deck's width rule.
 - VSS drops 2.23% at bank 3.
-- `runs/signoff.csv` is not recorded yet.
 - The flow derives the outline from the netlist each time. It does not yet hold the frozen outline as fixed numbers.
 - The locked `cells` limit (100,000) is twice the requirements' estimate of about 50,000. The size check is judged against
   the locked figure.
-- `make signoff` has not yet run as one command from a clean checkout. The r04 figures come from the signoff command and the
-  own checks run separately on the r03 build.
+- `make signoff` has not yet run as one command from a clean checkout. The r04 and r05 figures come from the signoff
+  command and the own checks run separately on the r03 build and its ECO.
+- Setup margin at SS is 11.4 ps and hold at FF 0.2 ps. The lane stall chain (multiplier stage, crossbar grant, aligner
+  release, ingress pop) is the longest path, and a skid stage in the multiplier would break it if later changes eat the
+  margin.
