@@ -106,7 +106,8 @@ are named by their plusargs in ``design.json``.
        of the running query then clears it, and the next query hangs or silently loses postings.
      - A lane closes ``post_ready`` on the edge that accepts ``post_last`` and keeps it closed until the next START. It is
        closed before the first START too.
-     - ``test=backtoback``, ``test=abort`` (next list offered early)
+     - ``test=backtoback`` and ``test=abort``, in which finished lanes offer the next query's lists before the abort. With
+       ``post_ready`` left open after ``post_last`` in a scratch copy of the RTL, all twelve runs failed.
    * - S2
      - serious
      - Three windows can be live at once. With one window number per half, a window that starts in a freshly swept half
