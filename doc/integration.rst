@@ -18,8 +18,10 @@ Power
 -----
 
 - The block's supply pins are its M7 straps, ``VDD`` and ``VSS``. The top's M8 straps cross them and feed them through
-  V7 vias at the crossings. The block's static IR drop was judged with sources at those crossings, so the top must keep its
-  M8 strap pitch at or below the one stated in the sign-off configuration.
+  V7 vias at the crossings. The block's static IR drop was judged with sources at those crossings, with top M8 straps every
+  21.6 um for each net, VDD and VSS alternating (``signoff/tkm_power.toml``). The top must keep its M8 strap pitch at or
+  below that.
+- The M7 straps run north to south, 0.544 um wide at a 10.8 um pitch for each net, and stop at the keep-out.
 - The IR-drop limit of 2% per rail is the block's own share. The top's grid drop comes on top and must be budgeted there.
 
 Clocks and resets
@@ -59,7 +61,7 @@ Test
 ----
 
 - Eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 is clocked by ``apb_clk``, the others by ``core_clk``.
-  Each stage inverts, since the scan flop has only an inverted output. The chain lengths are given in the run record of the
-  stitched design.
+  Each stage inverts, since the scan flop has only an inverted output. The seven ``core_clk`` chains hold 1,088 flops each and
+  the ``apb_clk`` chain 81 (run r04).
 - Shift mode: ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns. ``test_mode`` opens every clock gate.
 - Both resets must be inactive while shifting.
