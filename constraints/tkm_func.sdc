@@ -9,9 +9,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode holds the scan enable and the test enable of the clock gates low.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds the scan enable and the test enable of the clock gates low. The flow sets SCAN_FREE to 1 and
+# leaves both free, so that their nets are buffered and the shift paths get hold repair along with the functional ones.
+set scan_free [expr {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) eq "1"}]
+if {!$scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -61,6 +65,14 @@ set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_out[7]}]
+
+# SCAN ENABLES IN THE FLOW
+# Left free, both are timed from the ideal clock edge for setup only, since the tester holds them steady around every
+# shift edge. Their buffer trees then stay within a cycle of either clock.
+if {$scan_free} {
+  set_input_delay -clock core_clk -max 0 [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
 
 # RESETS
 # Both resets are asserted asynchronously and enter only their reset synchronizers, so they are bounded to one

@@ -214,7 +214,10 @@ The tree builder would put the clock gates of the SRAM clocks on a separate earl
 gates off before the tree is built, sizes them up (``ICGx8DC``) because an ``ICGx1`` gave 240 ps of slew at the macro pin,
 and hangs each one on the register tree two buffers above the nearest register of its own bank. The macro clock pins then
 see the clock slightly ahead of the registers (273 ps against a register mean of 297 ps at SS, run r04), which suits the
-50 ps hold requirement of the macro inputs. Timing repair after the tree uses a hold margin of 10 ps at FF.
+50 ps hold requirement of the macro inputs. Timing repair after the tree uses a hold margin of 10 ps at FF. Because signoff holds the registers on port paths to
+within 5% of the period of their mean arrival, the flow then delays the leaf net of each port register that is more than
+16 ps earlier than the latest one. The flow leaves ``scan_en`` and ``test_mode`` free while it builds and repairs, so that
+their nets are buffered and the shift paths get hold repair. The sign-off modes hold them by case analysis.
 
 Design for test
 ~~~~~~~~~~~~~~~
@@ -273,7 +276,10 @@ larger than the estimate (run r02: 9,329 um2 with the macros at synthesis), whic
   result pins. North: 83 APB pins with ``apb_clk`` and ``apb_rst_n``. South: 18 scan pins, with ``core_clk`` and ``core_rst_n``
   just east of the keep-out.
 - Power grid: M1 and M2 rails, M5 and M6 straps (M5 over the macros reaches their M4 supply pins), M7 straps as the block's
-  supply pins. M8 and M9 are the top's. Signals stop at M7.
+  supply pins. M8 and M9 are the top's. Signals stop at M7. The M7 pitch is at most 10.8 um and is chosen so that the
+  straps reach both the west and the east edge, because in run r04 the east column without a strap dropped 2.23% on VSS.
+  Each bank gets M5 straps at a 1.35 um pitch.
+- Pin shapes on M6 and M7 are three times the minimum width, because the deck forbids an even multiple.
 
 Budgets
 -------

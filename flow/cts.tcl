@@ -65,6 +65,10 @@ foreach gate $sram_gates {
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
+
+# PORT REGISTER BALANCE
+source flow/clock_balance.tcl
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.

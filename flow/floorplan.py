@@ -121,7 +121,8 @@ design.evalTclString(f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L 
                      f"-endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 2 -halo_width_y 2")
 
 # PINS
-# West and east pins alternate between M4 and M6, north and south pins between M5 and M7.
+# West and east pins alternate between M4 and M6, north and south pins between M5 and M7. The deck bars M6 and M7
+# shapes as wide as an even multiple of their 32 nm minimum, so pins there are three times the minimum.
 
 
 def place_pins(names, edge, start, end):
@@ -136,7 +137,8 @@ def place_pins(names, edge, start, end):
             "north": (along, die[3]),
         }[edge]
         layer = layers[index % 2]
-        size = "0.4 0.064" if edge in ("west", "east") else "0.064 0.4"
+        width = 0.064 if layer in ("M4", "M5") else 0.096
+        size = f"0.4 {width}" if edge in ("west", "east") else f"{width} 0.4"
         design.evalTclString(
             f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]:.3f} {location[1]:.3f}}} "
             f"-pin_size {{{size}}} -force_to_die_boundary")

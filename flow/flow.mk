@@ -13,7 +13,10 @@ PYTHON_EXE ?= python3
 export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CLOCK_PERIOD_PS CORE_UTILIZATION BANK_CHANNEL PLACE_DENSITY
 export SDC_FILE
 
-OPENROAD := openroad -exit -no_init -no_splash
+# Flow stages leave scan_en and test_mode free in the functional constraints, so that their nets are buffered and
+# shift paths get hold repair. The hand-off views hold them as sign-off does.
+OPENROAD_SESSION := openroad -exit -no_init -no_splash
+OPENROAD := env SCAN_FREE=1 $(OPENROAD_SESSION)
 OPENROAD_PYTHON := openroad -python -exit
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
@@ -117,7 +120,7 @@ place: $(FLOW_OUT)/place.odb
 # CLOCK TREE
 # Setup is repaired at SS and hold at FF in one session. The clock report reads one corner a session.
 $(STAMPS)/cts: FORCE | $(FLOW_OUT)/place.odb
-	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),)
 
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
@@ -214,11 +217,11 @@ VIEW_DIR ?= build/views
 views: $(FLOW_OUT)/final.gds flow/views_physical.tcl flow/views_timing.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEW_DIR) $(FLOW_BUILD)/views
 	grep -v set_driving_cell constraints/tkm_func.sdc > $(FLOW_BUILD)/views/tkm_func_model.sdc
-	$(call run,views_physical,env PREVIOUS_DB=$(FLOW_OUT)/final.odb VIEW_DIR=$(VIEW_DIR) CORNERS=ss $(OPENROAD) flow/views_physical.tcl)
-	$(call run,views_ss,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ss $(OPENROAD) flow/views_timing.tcl)
-	$(call run,views_ff,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ff $(OPENROAD) flow/views_timing.tcl)
-	$(call run,views_sdc_func,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_func.sdc SDC_FILE=constraints/tkm_func.sdc CORNERS=ss $(OPENROAD) flow/views_sdc.tcl)
-	$(call run,views_sdc_shift,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_shift.sdc SDC_FILE=constraints/tkm_shift.sdc CORNERS=ss $(OPENROAD) flow/views_sdc.tcl)
+	$(call run,views_physical,env PREVIOUS_DB=$(FLOW_OUT)/final.odb VIEW_DIR=$(VIEW_DIR) CORNERS=ss $(OPENROAD_SESSION) flow/views_physical.tcl)
+	$(call run,views_ss,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_timing.tcl)
+	$(call run,views_ff,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ff $(OPENROAD_SESSION) flow/views_timing.tcl)
+	$(call run,views_sdc_func,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_func.sdc SDC_FILE=constraints/tkm_func.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_sdc.tcl)
+	$(call run,views_sdc_shift,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_shift.sdc SDC_FILE=constraints/tkm_shift.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_sdc.tcl)
 	cp $(FLOW_OUT)/final.gds $(VIEW_DIR)/tkm.gds
 	@for view in tkm.gds tkm.lef tkm.v tkm.spef tkm_ss.lib tkm_ff.lib tkm_func.sdc tkm_shift.sdc; do \
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done

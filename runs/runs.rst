@@ -76,3 +76,15 @@ Runs
      - 59,908
      - +360.5
      - ``r05_eco_signoff.rst``
+   * - r06
+     - after 8ac6915
+     - global route (flow fixes)
+     - +2.1
+     - 0
+     - +9.3 (FF)
+     - 0
+     - not run
+     - not measured
+     - 60,666
+     - not measured
+     - ``r06_fixes_grt.rst``

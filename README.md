@@ -10,7 +10,8 @@ SS, 0.63 V, 100 C) with eight `fakeregfile_128x64` two-port SRAMs.
 **Status: not signed off.** The full-size design is routed to GDS, closed in setup and hold by a scripted ECO, and has had
 two whole sign-off runs (r04, r05). In r05, 23 checks pass and four stay open (`electrical`, `clocks`, `drc`, `ir`), each
 listed in `signoff/pending` with its figure and cause. The RTL is frozen. Figures below come from the RTL of commit
-17f9818 (unchanged since) with the layout of runs r03 and r05; the flow files are those of commit f07033a.
+17f9818 (unchanged since) with the layout of runs r03 and r05, made by the flow files of commit f07033a. Later flow
+changes (r06) are judged at global route only.
 
 ## Targets and results
 
@@ -95,7 +96,8 @@ Closed:
 - Setup at SS, by an in-place threshold-voltage ECO on the routed block (r05). Sign-off figures recorded in
   `runs/signoff.csv`.
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending`). The flow has fixes for the first four since r06, judged at global route. They wait for
+a routed run and a whole sign-off run:
 
 - `scan_en` is unbuffered, because the flow timed it under case analysis.
 - Port-register skew of `core_clk` is 57 ps against 47 ps.
