@@ -77,7 +77,7 @@ Runs
      - +360.5
      - ``r05_eco_signoff.rst``
    * - r06
-     - after 8ac6915
+     - 416f6a7
      - global route (flow fixes)
      - +2.1
      - 0
