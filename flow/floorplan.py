@@ -39,10 +39,18 @@ macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for 
 core_area = (cell_area + macro_area) / utilization * 12 / 11
 
 # OUTLINE
-# The height is a multiple of 2.16 um so that both core edges lie on the row and M4 grids, and the width then
-# restores the area.
-height = snap(math.sqrt(core_area / aspect), 2.16)
-width = snap(core_area / height, 0.432)
+# The core is the frozen outline when CORE_WIDTH and CORE_HEIGHT are given. Without them it is derived from the
+# netlist: the height is a multiple of 2.16 um so that both core edges lie on the row and M4 grids, and the width
+# then restores the area.
+if os.environ.get("CORE_WIDTH") and os.environ.get("CORE_HEIGHT"):
+    width = float(os.environ["CORE_WIDTH"])
+    height = float(os.environ["CORE_HEIGHT"])
+    for name, value, grid in (("CORE_WIDTH", width, 0.432), ("CORE_HEIGHT", height, 2.16)):
+        if abs(value - snap(value, grid)) > 1e-6:
+            sys.exit(f"{name} {value} um is not a multiple of {grid} um")
+else:
+    height = snap(math.sqrt(core_area / aspect), 2.16)
+    width = snap(core_area / height, 0.432)
 core = (margin, margin, margin + width, margin + height)
 die = (0, 0, width + 2 * margin, height + 2 * margin)
 design.evalTclString(

@@ -6,11 +6,15 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SORT_DEPTH ?=
 CLOCK_PERIOD_PS ?= 941
 CORE_UTILIZATION ?= 0.54
+# The frozen outline's core (the die adds 2.16 um a side). Set both empty to derive the core from CORE_UTILIZATION.
+CORE_WIDTH ?= 174.096
+CORE_HEIGHT ?= 116.640
 BANK_CHANNEL ?= 28.0
 PLACE_DENSITY ?= 0.65
 SDC_FILE ?= constraints/tkm_func.sdc
 PYTHON_EXE ?= python3
-export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CLOCK_PERIOD_PS CORE_UTILIZATION BANK_CHANNEL PLACE_DENSITY
+export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CLOCK_PERIOD_PS CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT BANK_CHANNEL
+export PLACE_DENSITY
 export SDC_FILE
 
 # Flow stages leave scan_en and test_mode free in the functional constraints, so that their nets are buffered and
@@ -75,7 +79,7 @@ synth: $(FLOW_OUT)/synth.v
 
 # FLOORPLAN
 $(STAMPS)/floorplan: FORCE | $(FLOW_OUT)/synth.v
-	$(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.py flow/floorplan.py $(SETUP_FILES),CORE_UTILIZATION=$(CORE_UTILIZATION) BANK_CHANNEL=$(BANK_CHANNEL))
+	$(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.py flow/floorplan.py $(SETUP_FILES),CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) BANK_CHANNEL=$(BANK_CHANNEL))
 
 $(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan
 	$(call run,floorplan_netlist,env STAGE_DB=$(FLOW_BUILD)/1_netlist.odb SYNTH_NETLIST=$(FLOW_OUT)/synth.v CORNERS=ss $(OPENROAD) flow/floorplan.tcl)

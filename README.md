@@ -103,7 +103,7 @@ a routed run and a whole sign-off run:
 - Port-register skew of `core_clk` is 57 ps against 47 ps.
 - The M6 and M7 pin shapes break the deck's width rule.
 - VSS drops 2.23% at bank 3.
-- The flow derives the outline from the netlist each time. It does not yet hold the frozen outline as fixed numbers.
+- The flow holds the frozen outline as fixed numbers (`CORE_WIDTH`, `CORE_HEIGHT` in flow/flow.mk).
 - The locked `cells` limit (100,000) is twice the requirements' estimate of about 50,000. The size check is judged against
   the locked figure.
 - `make signoff` has not yet run as one command from a clean checkout. The r04 and r05 figures come from the signoff
