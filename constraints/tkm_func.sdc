@@ -30,16 +30,22 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
 
+# FLOW HOLD MARGIN
+# The flow sets PORT_HOLD_MARGIN (ps) to repair hold at the core_clk inputs with room to spare. Its sessions load both
+# corners, so the reference register of the port budgets is chosen for both at once, and it lay 11 ps later at FF than
+# the one that a session of the fast corner alone chooses. Sign-off reads the budgets without the margin.
+set port_hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
+
 # POSTING LANES
 set post_inputs [get_ports {post_valid[*] post_last[*] post_data[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 420 $post_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $post_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min $port_hold_margin $post_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 420 [get_ports {post_ready[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {post_ready[*]}]
 
 # RESULT STREAM
 set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports res_ready]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports res_ready]
+set_input_delay {*}[at_mean_arrival core_clk] -min $port_hold_margin [get_ports res_ready]
 set res_outputs [get_ports {res_valid res_last res_data[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 470 $res_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $res_outputs
@@ -58,7 +64,7 @@ set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 300 $core_scan_in
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_in
+set_input_delay {*}[at_mean_arrival core_clk] -min $port_hold_margin $core_scan_in
 set_output_delay {*}[at_mean_arrival core_clk] -max 300 $core_scan_out
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_out
 set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_in[7]}]

@@ -258,6 +258,9 @@ Sizing, from the plan's estimate:
 
 The outline is fixed at RTL freeze from the area of the scan-mapped netlist by the same arithmetic. The measured netlist is
 larger than the estimate (run r02: 9,329 um2 with the macros at synthesis), which gives a core of 171.9 x 116.6 um.
+The frozen outline, from the netlist of the frozen RTL, is a core of 174.096 x 116.640 um in a die of 178.416 x 120.960 um.
+The flow holds these as ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk``, and derives the core from the utilization
+only when both are set empty.
 
 - Keep-out for the top's monitor: a quarter of the core width by a third of its height, centred 30% of the width in from the
   west edge at mid-height (about x 27.9 to 67.8 um, y 35.4 to 70.9 um on the estimate). It is a placement blockage and a

@@ -17,34 +17,74 @@ proc port_register_clock_pins {} {
   return [dict values $pins]
 }
 
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [$path arrival]]
+# Arrivals in ps at the slow corner, midway between early and late as sign-off measures them.
+proc register_mean_arrival {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  return [expr {[dict get $means ss] * 1e12}]
 }
 
-# BALANCE
-# The port registers near the root see the clock well before those at the far corners of the west edge. Each pass
-# puts one more buffer in front of the port registers of a leaf net that are more than the tolerance ahead of the
-# latest arrival before balancing, so that they close up on it. A buffer adds about 30 ps at SS, hence a tolerance of
-# half that, and the target stays fixed so that a register pushed past it does not raise it. Other registers on the
-# same leaf keep their arrival.
-set balance_tolerance 16.0
+proc clock_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals core_clk ss]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrivals core_clk ss] * 1e12}]
+}
+
+proc report_port_arrivals {label pins mean} {
+  set offsets [lmap pin $pins {expr {[clock_arrival $pin] - $mean}}]
+  puts [format "port balance %s: register mean %.1f ps, port registers %+.1f to %+.1f ps from it" $label $mean \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  return $offsets
+}
+
+# The buffer that drives a register's leaf buffer.
+proc branch_buffer {pin} {
+  set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} { return "" }
+  set branch [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL" || ![string match BUF* [[[$branch getInst] getMaster] getName]]} { return "" }
+  return [$branch getInst]
+}
+
+# LATE BRANCHES
+# Port registers on the west edge sit at the far end of the tree, beyond the keep-out, and arrive later than the
+# register mean. Each branch buffer above a late port register takes its clock one level higher up the tree, which
+# saves one buffer's delay for its whole branch.
 set port_clock_pins [port_register_clock_pins]
 puts "port registers: [llength $port_clock_pins]"
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set arrivals [lmap pin $port_clock_pins {clock_arrival $pin}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  if {$pass == 1} {
-    set balance_target [tcl::mathfunc::max {*}$arrivals]
+set late_tolerance 20.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set mean [register_mean_arrival]
+  set offsets [report_port_arrivals "late pass $pass" $port_clock_pins $mean]
+  set branches [dict create]
+  foreach pin $port_clock_pins offset $offsets {
+    if {$offset <= $late_tolerance} continue
+    set branch [branch_buffer $pin]
+    if {$branch ne ""} { dict set branches [$branch getName] $branch }
   }
-  puts [format "port balance pass %d: arrivals %.1f to %.1f ps, mean %.1f ps, target %.1f ps" $pass \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $balance_target]
+  if {[dict size $branches] == 0} break
+  dict for {name branch} $branches {
+    set input [$branch findITerm A]
+    set above [net_above [$input getNet] 1]
+    $input disconnect
+    $input connect $above
+  }
+  puts "port balance late pass $pass: [dict size $branches] branch buffers moved up one level"
+  estimate_parasitics -placement
+}
+
+# EARLY REGISTERS
+# Each pass puts one more buffer in front of the port registers of a leaf net that are more than the tolerance
+# ahead of the register mean. A buffer adds about 30 ps at SS, hence a tolerance of half that. Other registers on
+# the same leaf keep their arrival.
+set early_tolerance 16.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set mean [register_mean_arrival]
+  set offsets [report_port_arrivals "early pass $pass" $port_clock_pins $mean]
   set early [dict create]
-  foreach pin $port_clock_pins arrival $arrivals {
-    if {$arrival < $balance_target - $balance_tolerance} {
+  foreach pin $port_clock_pins offset $offsets {
+    if {$offset < -$early_tolerance} {
       dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -55,9 +95,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       -buffer_name port_balance_${pass}_$index -net_name port_balance_${pass}_$index
     incr index
   }
-  puts "port balance pass $pass: $index buffers"
+  puts "port balance early pass $pass: $index buffers"
   detailed_placement
   estimate_parasitics -placement
-  # Arrivals are read only after a full timing update.
-  report_worst_slack -max -digits 1
 }

@@ -62,6 +62,39 @@ foreach gate $sram_gates {
   [$gate findITerm CLK] connect $tap_net
   puts "[$gate getName] hung on [$tap_net getName]"
 }
+
+# DISPLACED BRANCH BUFFERS
+# The tree builder places some branch buffers inside the keep-out, and legalization leaves them on its edge, up to
+# 70 um from loads that the wire then reaches round the keep-out. Such a buffer is moved to the middle of its loads,
+# so that the long wire carries a single load and repair_clock_nets can buffer it.
+set displaced 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set iterm
+  }]
+  if {[llength $loads] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) > 25 * [$block getDbUnitsPerMicron]} {
+    puts [format "%s moved from %.1f %.1f to %.1f %.1f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]]
+    $inst setLocation $centre_x $centre_y
+    incr displaced
+  }
+}
+puts "displaced branch buffers: $displaced"
+detailed_placement
+
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

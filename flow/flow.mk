@@ -17,10 +17,14 @@ export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CLOCK_PERIOD_PS CORE_UTILIZATI
 export PLACE_DENSITY
 export SDC_FILE
 
+# Hold at the core_clk inputs is repaired to 15 ps beyond the budget, which covers the reference register that the
+# flow's two-corner sessions choose (see constraints/tkm_func.sdc).
+PORT_HOLD_MARGIN ?= 15
+
 # Flow stages leave scan_en and test_mode free in the functional constraints, so that their nets are buffered and
 # shift paths get hold repair. The hand-off views hold them as sign-off does.
 OPENROAD_SESSION := openroad -exit -no_init -no_splash
-OPENROAD := env SCAN_FREE=1 $(OPENROAD_SESSION)
+OPENROAD := env SCAN_FREE=1 PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(OPENROAD_SESSION)
 OPENROAD_PYTHON := openroad -python -exit
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
@@ -32,10 +36,11 @@ ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they differ, so a stage
-# is redone when its inputs change and never for a new date alone.
+# is redone when its inputs change and never for a new date alone. Every stage that reads the constraints also
+# records the port hold margin.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; echo '$(if $(findstring flow/setup.tcl,$(1)),PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
 endef
 
@@ -188,6 +193,7 @@ $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
 	@grep -E "^ECO:" $(LOGS)/eco.log
 	@grep SLVT $(LOGS)/eco_vt.log
 	@cat $(FLOW_BUILD)/reports/eco_start_summary.txt $(FLOW_BUILD)/reports/eco_summary.txt $(FLOW_BUILD)/reports/eco_shift_summary.txt
+	@grep WARNING $(LOGS)/eco_shift.log || true
 	cp $(FLOW_BUILD)/9_eco.odb $@
 
 eco: $(FLOW_OUT)/eco.odb
