@@ -214,10 +214,25 @@ The tree builder would put the clock gates of the SRAM clocks on a separate earl
 gates off before the tree is built, sizes them up (``ICGx8DC``) because an ``ICGx1`` gave 240 ps of slew at the macro pin,
 and hangs each one on the register tree two buffers above the nearest register of its own bank. The macro clock pins then
 see the clock slightly ahead of the registers (273 ps against a register mean of 297 ps at SS, run r04), which suits the
-50 ps hold requirement of the macro inputs. Timing repair after the tree uses a hold margin of 10 ps at FF. Because signoff holds the registers on port paths to
-within 5% of the period of their mean arrival, the flow then delays the leaf net of each port register that is more than
-16 ps earlier than the latest one. The flow leaves ``scan_en`` and ``test_mode`` free while it builds and repairs, so that
-their nets are buffered and the shift paths get hold repair. The sign-off modes hold them by case analysis.
+50 ps hold requirement of the macro inputs.
+
+The tree builder places its branch points without regard to the keep-out, which blocks routing on M1 to M7. Buffers that
+fall inside it are legalized onto its edge, and in run r07 one of them drove the 17 leaf buffers of the west edge from
+70 um away round the keep-out, which made the ingress registers 55 ps later than the register mean at SS. The flow
+therefore moves every tree buffer that lies more than 25 um from the middle of its loads to that middle, so that the long
+wire carries a single load and ``repair_clock_nets`` can buffer it.
+
+Signoff holds the registers on port paths to within 5% of the period (47.05 ps) of the mean arrival of all registers, at
+every corner. After the tree the flow measures both at SS as signoff does, midway between early and late arrival. A port
+register more than 20 ps after the mean has the buffer above its leaf buffer moved one level up the tree, and one more
+than 16 ps before it gets a buffer on its leaf net, about 30 ps at SS.
+
+Timing repair after the tree uses a hold margin of 10 ps at FF. The flow's sessions load SS and FF together, so the
+reference register of the port budgets is chosen for both corners at once, and in run r07 it lay 11 ps later at FF than the
+one that signoff chooses with FF alone. The flow therefore reads the ``func`` constraints with a hold budget of -15 ps on
+the ``core_clk`` inputs (``PORT_HOLD_MARGIN``). Signoff and the hand-off views read the budgets of the port timing table.
+
+The flow leaves ``scan_en`` and ``test_mode`` free while it builds and repairs, so that their nets are buffered and the shift paths get hold repair. The sign-off modes hold them by case analysis.
 
 Design for test
 ~~~~~~~~~~~~~~~

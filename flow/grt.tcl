@@ -11,7 +11,9 @@ report_stage grt_first
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_design -verbose
+# Routed nets came out up to 14% slower in slew than their global-route estimate (the scan enable's branches along the
+# west column), so slew is repaired with 20% to spare.
+repair_design -slew_margin 20 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement

@@ -88,3 +88,15 @@ Runs
      - 60,666
      - not measured
      - ``r06_fixes_grt.rst``
+   * - r07
+     - 2d723ff
+     - clean checkout, ECO, whole sign-off
+     - +13.8
+     - 0
+     - -4.4 (FF)
+     - 0
+     - 0
+     - 8,090
+     - 60,666
+     - +379.9
+     - ``r07_clean_signoff.rst``
