@@ -21,7 +21,8 @@ Power
   V7 vias at the crossings. The block's static IR drop was judged with sources at those crossings, with top M8 straps every
   21.6 um for each net, VDD and VSS alternating (``signoff/tkm_power.toml``). The top must keep its M8 strap pitch at or
   below that.
-- The M7 straps run north to south, 0.544 um wide at a 10.8 um pitch for each net, and stop at the keep-out.
+- The M7 straps run north to south, 0.544 um wide at a 10.496 um pitch for each net, and stop at the keep-out. The pitch
+  is the largest multiple of 0.064 um up to 10.8 um that puts the last pair 2 um inside the east edge.
 - The IR-drop limit of 2% per rail is the block's own share. The top's grid drop comes on top and must be budgeted there.
 
 Clocks and resets
@@ -33,6 +34,11 @@ Clocks and resets
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.
 - The clock insertion delay and the port timing of the Liberty models are taken from the routed block. The top balances its
   own registers at the lanes and the result stream against the insertion delay in the models.
+- Inside the block, the registers on port paths lie within 25.5 ps of the mean clock arrival (run r09), against a
+  limit of 47.05 ps.
+- Hold inside the block meets at FF with little margin (+4.0 ps on one scan-chain stage in bank 4, run r09). A top that
+  times the block flat, with its own extraction and its own choice of reference register, can read a few picoseconds
+  less and must repair such paths itself or read the block through its Liberty models.
 
 Port timing
 -----------

@@ -225,7 +225,8 @@ wire carries a single load and ``repair_clock_nets`` can buffer it.
 Signoff holds the registers on port paths to within 5% of the period (47.05 ps) of the mean arrival of all registers, at
 every corner. After the tree the flow measures both at SS as signoff does, midway between early and late arrival. A port
 register more than 20 ps after the mean has the buffer above its leaf buffer moved one level up the tree, and one more
-than 16 ps before it gets a buffer on its leaf net, about 30 ps at SS.
+than 16 ps before it gets a buffer on its leaf net, about 30 ps at SS. In run r09 the port registers lie within 25.5 ps of
+the register mean, and the clock reaches the registers with 313.8 ps of insertion delay and 88.7 ps of skew at SS.
 
 Timing repair after the tree uses a hold margin of 10 ps at FF. The flow's sessions load SS and FF together, so the
 reference register of the port budgets is chosen for both corners at once, and in run r07 it lay 11 ps later at FF than the

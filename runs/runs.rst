@@ -100,3 +100,27 @@ Runs
      - 60,666
      - +379.9
      - ``r07_clean_signoff.rst``
+   * - r08
+     - 8443eaf
+     - clean checkout, ECO, whole sign-off
+     - +11.7
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 8,046
+     - 60,085
+     - +382.6
+     - ``r08_clean_signoff.rst``
+   * - r09
+     - a6fc995
+     - clean checkout, ECO, SIGNOFF PASS
+     - +12.7
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 8,046
+     - 60,086
+     - +382.5
+     - ``r09_signoff_pass.rst``

@@ -5,37 +5,38 @@ documents in score order. Postings are weighted, routed through an 8x8 crossbar 
 window, pruned against a one-cycle threshold loop and insertion-sorted. It is hardened flat on ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with eight `fakeregfile_128x64` two-port SRAMs.
 
-![routed layout](runs/r03_final.png)
+![routed layout](runs/r09_final.png)
 
-**Status: not signed off.** The full-size design is routed to GDS, closed in setup and hold by a scripted ECO, and has had
-two whole sign-off runs (r04, r05). In r05, 23 checks pass and four stay open (`electrical`, `clocks`, `drc`, `ir`), each
-listed in `signoff/pending` with its figure and cause. The RTL is frozen. Figures below come from the RTL of commit
-17f9818 (unchanged since) with the layout of runs r03 and r05, made by the flow files of commit f07033a. Later flow
-changes (r06) are judged at global route only.
+**Status: SIGNOFF PASS** in run r09. `make signoff` ran from a clean checkout of commit a6fc995 through synthesis, scan,
+clock tree, routing, the ECO, GDS, the hand-off views, the whole signoff run and the own checks, and exited 0. All figures
+below come from r09, on the RTL frozen at commit 17f9818, unless another run is named. The only row in `signoff/pending` is
+the project's note on the locked cell limit.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | +11.4 ps after the ECO (-1.2 ps before it) | r05 |
-| hold at FF and SS, both modes | slack >= 0 | +0.2 ps (FF) | r05 |
-| `shift` mode at 10 ns | slack >= 0 | setup +381 ps, hold +0.2 ps | r04 |
-| threshold loop, one cycle, no exception | slack >= 0 | +360.5 ps, 145 cells in 7.0 x 10.6 um | r04 |
-| sustained throughput, uniform random lists | >= 4.0 postings a cycle | 4.86 (32,722 in 6,734 cycles) | r04 (`test=workload`) |
-| peak throughput, conflict-free lanes | 8 postings a cycle | 8 for 384 cycles | bench `test=peak` |
-| placed cells | about 50,000 | 55,810 placed, 59,908 routed, at `SORT_DEPTH` 24 | r02, r03 |
-| utilization at floorplan (core less keep-out) | 54% | 53.97% | r04 |
-| SLVT share | <= 32% | 0.4% | r05 |
-| static IR drop per rail | <= 2% | VDD within, VSS 2.23% | r04 |
-| slew, capacitance, fanout | Liberty and SDC | `scan_en` unbuffered, 7,698 pins over | r04 |
-| port-register skew, `core_clk` | <= 47.05 ps | 57 ps | r04 |
-| DRC (flow's KLayout deck) | no rule beyond a stock block's | 86 markers in M6.W.3 and M7.W.3 | r04 |
-| LVS, routing, antennas, grid | clean | clean | r04 |
-| bench on RTL, synthesized and final netlists | all runs pass | 12 of 12, gate level 24 of 24 items | r04 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r04 |
-| coverage | 90% lines and branches | 100%, 100% | r04 |
-| scan shift through every chain | all chains | 8 of 8 | r04 |
-| no unknown control output after reset (four-state) | none | none, RTL and synthesized netlist | r04 |
+| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | +12.7 ps after the ECO (-5.0 ps before it) | r09 |
+| hold at FF, TT and SS, both modes | slack >= 0 | +4.0 ps (FF), +11.7 ps (TT), +23.8 ps (SS) | r09 |
+| `shift` mode at 10 ns | slack >= 0 | setup +393.1 ps, hold +4.0 ps | r09 |
+| threshold loop, one cycle, no exception | slack >= 0 | +382.5 ps, 146 cells in 7.2 x 9.7 um | r09 (own check) |
+| sustained throughput, uniform random lists | >= 4.0 postings a cycle | 4.86 (32,722 in 6,734 cycles) | r09 (`test=workload`) |
+| peak throughput, conflict-free lanes | 8 postings a cycle | 8 for 384 cycles | r09 (`test=peak`) |
+| placed cells | about 50,000 | 55,810 placed, 60,086 routed, at `SORT_DEPTH` 24 | r02, r09 |
+| utilization at floorplan (core less keep-out) | 54% | 53.97% | r09 (own check) |
+| SLVT share | <= 32% | 0.4% | r09 (own check) |
+| port registers from the register mean, `core_clk` | <= 47.05 ps | 25.5 ps | r09 |
+| clock insertion and skew at the registers, `core_clk` | reported | 313.8 ps and 88.7 ps at SS | r09 (own check) |
+| static IR drop per rail | <= 2% | 1.35% (9.4 mV) | r09 |
+| slew, capacitance, fanout | Liberty and SDC | clean | r09 |
+| DRC (flow's KLayout deck) | no rule beyond a stock block's | clean | r09 |
+| LVS, routing, antennas, grid | clean | clean | r09 |
+| power on the workload (TT) | reported | 68.5 mW | r09 |
+| bench on RTL, synthesized and final netlists | all runs pass | 12 of 12, gate level 24 of 24 items | r09 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r09 |
+| coverage | 90% lines and branches | 100%, 100% | r09 |
+| scan shift through every chain | all chains | 8 of 8 | r09 (own check) |
+| no unknown control output after reset (four-state) | none | none, RTL and synthesized netlist | r09 (own check) |
 
 There is one level, hardened flat, so flat timing is the level's own timing.
 
@@ -91,23 +92,23 @@ Closed:
 - Specification, interface, integration notes and review table, with the cases of both plan reviews (`doc/`).
 - Full-size RTL, model and bench. All twelve runs pass, throughput measured at 4.86 postings a cycle, mutants and coverage
   above their bars.
-- Flow from RTL to GDS and hand-off views. Placed timing met, routed with no overflow and no router violation.
-- First whole sign-off run with every miss listed (r04). RTL freeze.
-- Setup at SS, by an in-place threshold-voltage ECO on the routed block (r05). Sign-off figures recorded in
-  `runs/signoff.csv`.
+- Flow from RTL to GDS and hand-off views, with the frozen outline held as fixed numbers (`CORE_WIDTH`, `CORE_HEIGHT`).
+- `make signoff` from a clean checkout to SIGNOFF PASS (r09), with every own check passing. The misses of the earlier runs
+  and their fixes are in `runs/` (r04 to r09). Sign-off figures recorded in `runs/signoff.csv`.
+- RTL freeze with its outline.
 
-Open (each in `signoff/pending`). The flow has fixes for the first four since r06, judged at global route. They wait for
-a routed run and a whole sign-off run:
+Open:
 
-- `scan_en` is unbuffered, because the flow timed it under case analysis.
-- Port-register skew of `core_clk` is 57 ps against 47 ps.
-- The M6 and M7 pin shapes break the deck's width rule.
-- VSS drops 2.23% at bank 3.
-- The flow holds the frozen outline as fixed numbers (`CORE_WIDTH`, `CORE_HEIGHT` in flow/flow.mk).
 - The locked `cells` limit (100,000) is twice the requirements' estimate of about 50,000. The size check is judged against
-  the locked figure.
-- `make signoff` has not yet run as one command from a clean checkout. The r04 and r05 figures come from the signoff
-  command and the own checks run separately on the r03 build and its ECO.
-- Setup margin at SS is 11.4 ps and hold at FF 0.2 ps. The lane stall chain (multiplier stage, crossbar grant, aligner
-  release, ingress pop) is the longest path, and a skid stage in the multiplier would break it if later changes eat the
-  margin.
+  the locked figure (`lock_cells_limit` in `signoff/pending`).
+- Margins are thin: setup at SS +12.7 ps after the ECO, hold at FF +4.0 ps on a scan-chain stage in bank 4. The lane stall
+  chain (multiplier stage, crossbar grant, aligner release, ingress pop) is the longest path, and a skid stage in the
+  multiplier would break it if later changes eat the margin. A top that times the block flat may read hold a few
+  picoseconds worse than the block alone.
+- The ECO swaps cells to SLVT in place, since `repair_timing` on the routed database fails in this OpenROAD version. It has
+  no remedy for a miss that swaps cannot close, and it does not repair hold.
+- Four mutants survive, none of which changes a port in the bench: the sorter array's clock-gate enable during reset and
+  its test enable, an SRAM write clock-gate enable, and one crossbar load enable (`runs/f01_bench_mutants.rst`).
+- Not run: bench runs with `test_mode` at 1, and gate-level simulation with delays. RTL assertions fire at time 0 under
+  `+verilator+rand+reset+1`, since they are checked while the domain reset flop still holds its random power-up value.
+- Paths that touch the SRAM rest on its typical-only Liberty model and are estimates.
