@@ -1,5 +1,14 @@
+# GRADE
+# The core_clk period in ps comes from CORE_PERIOD_PS, one value per grade and mode: 941 for tkm and 833 for
+# tkm_1200. The reset and crossing bounds follow it. The port delays stay literal, since the neighbours' delays do not
+# scale with our period.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set to a period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -81,17 +90,19 @@ set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_out[7]}
 set_output_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_out[7]}]
 
 # SCAN ENABLES IN THE FLOW
-# Left free, both are timed from the ideal clock edge for setup only, since the tester holds them steady around every
-# shift edge. Their buffer trees then stay within a cycle of either clock.
+# Left free, both are timed for setup only, since the tester holds them steady around every shift edge. Their bound
+# is a fixed 941 ps from the ideal clock edge at every grade, so that their buffer trees stay within the 1,062.5 MHz
+# cycle and no grade's period asks more of them.
 if {$scan_free} {
   set_input_delay -clock core_clk -max 0 [get_ports {scan_en test_mode}]
+  set_max_delay 941 -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # RESETS
 # Both resets are asserted asynchronously and enter only their reset synchronizers, so they are bounded to one
 # core_clk period instead of being timed against a clock.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # The reset synchronizers take the release on the clock, so no hold relation exists at their inputs.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
@@ -99,8 +110,8 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # Requests, acknowledges and the data they qualify cross between core_clk and apb_clk through two-flop
 # synchronizers. The held data must arrive before the qualifying request or acknowledge is seen, so every crossing
 # is bounded to one core_clk period without clock latency.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The receiving synchronizer samples asynchronously, so a hold check across the clocks has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

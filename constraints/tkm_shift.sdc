@@ -1,3 +1,10 @@
+# GRADE
+# The reset and crossing bounds follow the functional core_clk period of the grade, CORE_PERIOD_PS in ps.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set to a period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # CLOCKS
 # Both clocks shift the chains at 100 MHz from the tester.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -60,15 +67,15 @@ set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
 # RESETS
 # Both resets are asserted asynchronously and enter only their reset synchronizers, so they are bounded instead of
 # being timed against a clock.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # The reset synchronizers take the release on the clock, so no hold relation exists at their inputs.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CLOCK CROSSINGS
 # Each chain stays in one domain, so only the functional handshake crosses. Its held data must arrive before the
 # qualifying request or acknowledge is seen, and the bound is the same as in functional mode.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The receiving synchronizer samples asynchronously, so a hold check across the clocks has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

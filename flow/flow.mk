@@ -4,7 +4,8 @@ FLOW_OUT ?= build/tkm
 NUM_THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SORT_DEPTH ?=
-CLOCK_PERIOD_PS ?= 941
+# The flow closes the block at the 1,200 MHz grade. The 1,062.5 MHz grade (941 ps) signs the same layout.
+CORE_PERIOD_PS ?= 833
 CORE_UTILIZATION ?= 0.54
 # The frozen outline's core (the die adds 2.16 um a side). Set both empty to derive the core from CORE_UTILIZATION.
 CORE_WIDTH ?= 174.096
@@ -13,7 +14,7 @@ BANK_CHANNEL ?= 28.0
 PLACE_DENSITY ?= 0.65
 SDC_FILE ?= constraints/tkm_func.sdc
 PYTHON_EXE ?= python3
-export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CLOCK_PERIOD_PS CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT BANK_CHANNEL
+export FLOW_HOME NUM_THREADS RTL_FILES SORT_DEPTH CORE_PERIOD_PS CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT BANK_CHANNEL
 export PLACE_DENSITY
 export SDC_FILE
 
@@ -37,10 +38,10 @@ ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they differ, so a stage
 # is redone when its inputs change and never for a new date alone. Every stage that reads the constraints also
-# records the port hold margin.
+# records the port hold margin and the core_clk period.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; echo '$(if $(findstring flow/setup.tcl,$(1)),PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN))'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; echo '$(if $(findstring flow/setup.tcl,$(1)),PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) CORE_PERIOD_PS=$(CORE_PERIOD_PS))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
 endef
 
@@ -68,7 +69,7 @@ FORCE:
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/vt_share.py,SORT_DEPTH=$(SORT_DEPTH) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/vt_share.py,SORT_DEPTH=$(SORT_DEPTH) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 # Every stage writes its result in the build folder and copies it out last, so that a failed check leaves no
 # result behind that make would take as current.

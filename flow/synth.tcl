@@ -56,7 +56,7 @@ foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+  -constr $constraints -D $::env(CORE_PERIOD_PS)
 
 # FLATTEN
 # Cells that ABC made have private names, which flatten would not prefix, so they are named first.

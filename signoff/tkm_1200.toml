@@ -1,0 +1,29 @@
+include = ["signoff/tkm_1200.limits.toml", "signoff/tkm_common.toml", "signoff/tkm_power.toml"]
+design = "design_1200.json"
+patience = 4
+
+# GRADE
+# 1,200 MHz on the same layout as tkm. The constraints take the core_clk period from CORE_PERIOD_PS in ps.
+vars = { CORE_PERIOD_PS = "833" }
+
+# HAND-OFF VIEWS
+# The abstract is the one of tkm. make views-update copies the built views into views/.
+[[rebuilt]]
+committed = "views/tkm.lef"
+built = "build/views/tkm.lef"
+
+[[rebuilt]]
+committed = "views/tkm_1200_ss.lib"
+built = "build/views/tkm_1200_ss.lib"
+
+[[rebuilt]]
+committed = "views/tkm_1200_ff.lib"
+built = "build/views/tkm_1200_ff.lib"
+
+[[rebuilt]]
+committed = "views/tkm_1200_func.sdc"
+built = "build/views/tkm_1200_func.sdc"
+
+[[rebuilt]]
+committed = "views/tkm_1200_shift.sdc"
+built = "build/views/tkm_1200_shift.sdc"

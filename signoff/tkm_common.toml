@@ -1,0 +1,95 @@
+[files]
+synth = "build/tkm/synth.v"
+odb = "build/tkm/final.odb"
+gds = "build/tkm/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# FURTHER BENCH RUNS
+# One run starts from random register and memory values, and one holds the clock gates open with test_mode.
+[[extra_bench]]
+top = "tkm_tb"
+files = ["tb/tkm_tb.sv"]
+
+[extra_bench.plusargs]
+random_start = "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3"
+test_mode = "+test=workload +test_mode"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tkm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tkm_shift.sdc"]
+
+# PORT LIMITS BEYOND THE LOCKED ONES
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and the chains stitched in the flow, after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the two low address bits are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.u_first", "u_apb_reset_sync.u_second"]
+modes = ["func"]
+reason = "the APB reset pin is asserted asynchronously and enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_word", "u_regs.access_wdata", "u_regs.access_write"]
+reason = "address, data and direction are held while the request is up and are used only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_rdata", "u_regs.hold_error"]
+reason = "read data and error are loaded as the acknowledge rises and are taken only behind the synchronized acknowledge"
+
+# FAULTS
+[[fault]]
+name = "abstract_keepout"
+build = "cp tests/cases/abstract_keepout.lef build/views/tkm.lef"
+command = "make check-abstract"
+says = "FAIL OBS clear of the keep-out"
