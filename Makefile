@@ -2,8 +2,9 @@
 NUM_THREADS ?= 8
 export NUM_THREADS
 SIGNOFF_CONFIG := signoff/tkm.toml
+GRADE_CONFIG := signoff/tkm_1200.toml
 
-.PHONY: all ci ci-function ci-early signoff model cases clean-build
+.PHONY: all ci ci-function ci-grade ci-early signoff model cases clean-build grade-design
 
 all: place
 
@@ -17,16 +18,28 @@ cases:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
+# SPEED GRADES
+# design_1200.json is design.json with core_clk at 833 ps, written by scripts/grade_design.py.
+grade-design:
+	python3 scripts/grade_design.py --period-ns 0.833 --out design_1200.json
+
+ci-grade:
+	@mkdir -p build/ci
+	python3 scripts/grade_design.py --period-ns 0.833 --out build/ci/design_1200.json
+	cmp build/ci/design_1200.json design_1200.json
+	signoff run $(GRADE_CONFIG) --only lock,design --out build/ci/grade
+
 # EARLY TIMING CHECK ON THE PLACED DATABASE
 ci-early: build/tkm/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/tkm/place.odb --out build/ci/early
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-grade ci-flow ci-early
 
 # SIGN-OFF
 # The own checks run even when the signoff verdict fails, so that one run lists every miss.
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm_1200 || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -1,40 +1,18 @@
-# PORT REGISTERS
-# Registers that take a functional input or drive a functional output.
-proc port_register_clock_pins {} {
-  set inputs [get_ports {post_valid[*] post_last[*] post_data[*] res_ready}]
-  set outputs [get_ports {post_ready[*] res_valid res_last res_data[*]}]
-  set pins [dict create]
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
-    if {$clock_pin ne ""} { dict set pins [get_full_name $clock_pin] $clock_pin }
-  }
-  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {[get_ports -quiet [get_full_name $start]] ne ""} continue
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
-    if {$clock_pin ne ""} { dict set pins [get_full_name $clock_pin] $clock_pin }
-  }
-  return [dict values $pins]
-}
+source flow/port_registers.tcl
 
-# Arrivals in ps at the slow corner, midway between early and late as sign-off measures them.
-proc register_mean_arrival {} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  return [expr {[dict get $means ss] * 1e12}]
-}
-
-proc clock_arrival {pin} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $arrivals core_clk ss]} {
-    error "no clock arrival at [get_full_name $pin]"
+# Offsets from the target at SS, each corrected by the difference that global routing made to it (see cts.tcl). The
+# target lies BALANCE_TARGET_PS after the register mean, because the input paths behind the fixed port delays capture
+# at these registers, while the output paths have about 200 ps to spare.
+proc balance_offsets {label pins} {
+  global route_correction
+  set offsets {}
+  foreach pin $pins offset [port_offsets $pins ss] {
+    set name [get_full_name $pin]
+    set correction [expr {[dict exists $route_correction $name] ? [dict get $route_correction $name] : 0.0}]
+    lappend offsets [expr {$offset + $correction - $::env(BALANCE_TARGET_PS)}]
   }
-  return [expr {[dict get $arrivals core_clk ss] * 1e12}]
-}
-
-proc report_port_arrivals {label pins mean} {
-  set offsets [lmap pin $pins {expr {[clock_arrival $pin] - $mean}}]
-  puts [format "port balance %s: register mean %.1f ps, port registers %+.1f to %+.1f ps from it" $label $mean \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  puts [format "port balance %s: port registers %+.1f to %+.1f ps from the target, with the routing correction" \
+    $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   return $offsets
 }
 
@@ -49,14 +27,13 @@ proc branch_buffer {pin} {
 
 # LATE BRANCHES
 # Port registers on the west edge sit at the far end of the tree, beyond the keep-out, and arrive later than the
-# register mean. Each branch buffer above a late port register takes its clock one level higher up the tree, which
+# target. Each branch buffer above a late port register takes its clock one level higher up the tree, which
 # saves one buffer's delay for its whole branch.
 set port_clock_pins [port_register_clock_pins]
 puts "port registers: [llength $port_clock_pins]"
-set late_tolerance 20.0
+set late_tolerance $::env(BALANCE_LATE_PS)
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set mean [register_mean_arrival]
-  set offsets [report_port_arrivals "late pass $pass" $port_clock_pins $mean]
+  set offsets [balance_offsets "late pass $pass" $port_clock_pins]
   set branches [dict create]
   foreach pin $port_clock_pins offset $offsets {
     if {$offset <= $late_tolerance} continue
@@ -76,12 +53,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
 # EARLY REGISTERS
 # Each pass puts one more buffer in front of the port registers of a leaf net that are more than the tolerance
-# ahead of the register mean. A buffer adds about 30 ps at SS, hence a tolerance of half that. Other registers on
-# the same leaf keep their arrival.
-set early_tolerance 16.0
+# ahead of the target. A buffer adds about 30 ps at SS. Other registers on the same leaf keep their arrival.
+set early_tolerance $::env(BALANCE_EARLY_PS)
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set mean [register_mean_arrival]
-  set offsets [report_port_arrivals "early pass $pass" $port_clock_pins $mean]
+  set offsets [balance_offsets "early pass $pass" $port_clock_pins]
   set early [dict create]
   foreach pin $port_clock_pins offset $offsets {
     if {$offset < -$early_tolerance} {

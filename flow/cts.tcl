@@ -24,10 +24,11 @@ if {[llength $sram_gates] != 16} {
 # Clock wires are estimated on M5 instead of the platform's average, which overstates their resistance.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -obstruction_aware
 
-# Each SRAM gate takes the clock two buffers above the nearest register of its own bank, so that the SRAM clock
-# arrives a little ahead of the registers' and its inputs need less hold repair.
+# Each SRAM read gate takes the clock two buffers above the nearest register of its own bank, so that the read data
+# leaves a little ahead of the registers' clock. The write gate takes it SRAM_WRITE_LEVELS buffers above, later than
+# the read gate, because the read data, the add and the saturation reach the write data pins in one cycle.
 proc net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
@@ -58,7 +59,8 @@ foreach gate $sram_gates {
   if {$best_distance < 0} {
     error "no register of [$gate getName]'s bank on the clock tree"
   }
-  set tap_net [net_above $leaf_net 2]
+  set levels [expr {[string match *write_gate* [$gate getName]] ? $::env(SRAM_WRITE_LEVELS) : 2}]
+  set tap_net [net_above $leaf_net $levels]
   [$gate findITerm CLK] connect $tap_net
   puts "[$gate getName] hung on [$tap_net getName]"
 }
@@ -100,6 +102,26 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# ROUTING CORRECTION
+# Placement estimates take clock wires straight across the keep-out, where routed wires go round it, so the west
+# column's port registers came out 12 to 28 ps later at global route than the balance saw (runs r10 and r11). A
+# global route of the built tree gives each port register's offset from the register mean as routing sees it, and
+# the balance corrects the placement figure by the difference.
+source flow/port_registers.tcl
+set port_pins [port_register_clock_pins]
+set placed_offsets [port_offsets $port_pins ss]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set routed_offsets [port_offsets $port_pins ss]
+set route_correction [dict create]
+foreach pin $port_pins placed $placed_offsets routed $routed_offsets {
+  dict set route_correction [get_full_name $pin] [expr {$routed - $placed}]
+}
+set corrections [dict values $route_correction]
+puts [format "routing correction of the port registers: %+.1f to %+.1f ps" [tcl::mathfunc::min {*}$corrections] \
+  [tcl::mathfunc::max {*}$corrections]]
+estimate_parasitics -placement
+
 # PORT REGISTER BALANCE
 source flow/clock_balance.tcl
 
@@ -112,10 +134,16 @@ report_clock_skew
 report_stage cts_tree
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one. The margin covers the difference between
-# estimated and extracted parasitics.
+# Setup is repaired at the slow corner and hold at the fast one. The hold margin covers the difference between
+# estimated and extracted parasitics and the SLVT swaps of the routed ECO.
 repair_timing -setup -repair_tns 100 -verbose
+# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they
+# are repaired with 10 ps and only the functional paths with the full margin. At 20 ps for all paths, 4,777 of the
+# 9,353 hold buffers after the tree drove an SI pin directly (run a0).
 repair_timing -hold -hold_margin 10 -verbose
+set_false_path -hold -to [get_pins */SI]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+unset_path_exceptions -hold -to [get_pins */SI]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

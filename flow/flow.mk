@@ -128,9 +128,19 @@ $(FLOW_OUT)/place.odb: $(STAMPS)/place
 place: $(FLOW_OUT)/place.odb
 
 # CLOCK TREE
-# Setup is repaired at SS and hold at FF in one session. The clock report reads one corner a session.
+# Setup is repaired at SS and hold at FF in one session. The clock report reads one corner a session. The balance
+# aims the port registers at BALANCE_TARGET_PS after the register mean and within 25 ps of the mean: it lifts a branch
+# above one later than BALANCE_LATE_PS and delays a leaf ahead by more than BALANCE_EARLY_PS. Hold is repaired with
+# HOLD_MARGIN_PS here and at global route.
+SRAM_WRITE_LEVELS ?= 0
+BALANCE_TARGET_PS ?= 10
+BALANCE_LATE_PS ?= 15
+BALANCE_EARLY_PS ?= 15
+HOLD_MARGIN_PS ?= 20
+export SRAM_WRITE_LEVELS BALANCE_TARGET_PS BALANCE_LATE_PS BALANCE_EARLY_PS HOLD_MARGIN_PS
+
 $(STAMPS)/cts: FORCE | $(FLOW_OUT)/place.odb
-	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
@@ -147,7 +157,7 @@ cts: $(FLOW_OUT)/cts.odb
 # GLOBAL ROUTE
 # Global routing fails on any overflow.
 $(STAMPS)/grt: FORCE | $(FLOW_OUT)/cts.odb
-	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/grt.odb: $(STAMPS)/grt
 	$(call run,grt,env PREVIOUS_DB=$(FLOW_OUT)/cts.odb STAGE_DB=$(FLOW_BUILD)/7_grt.odb GUIDE_FILE=$(FLOW_BUILD)/7_grt.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/grt.tcl)
@@ -166,12 +176,16 @@ grt: $(FLOW_OUT)/grt.odb
 ROUTE_THREADS := 8
 
 $(STAMPS)/route: FORCE | $(FLOW_OUT)/grt.odb
-	$(call stamp,$(FLOW_OUT)/grt.odb $(FLOW_BUILD)/route.guide flow/route.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/grt.odb $(FLOW_BUILD)/route.guide flow/route.tcl flow/port_registers.tcl scripts/port_window.tcl $(SETUP_FILES),)
 
 $(FLOW_OUT)/route.odb: $(STAMPS)/route
 	$(call run,route,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/grt.odb STAGE_DB=$(FLOW_BUILD)/8_route.odb STAGE_SPEF=$(FLOW_BUILD)/8_route.spef GUIDE_FILE=$(FLOW_BUILD)/route.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(LOGS)/route.log | tail -2
 	@cat $(FLOW_BUILD)/reports/route_summary.txt
+	$(call run,route_window_ss,env PREVIOUS_DB=$(FLOW_BUILD)/8_route.odb SPEF=$(FLOW_BUILD)/8_route.spef CORNERS=ss $(OPENROAD_SESSION) scripts/port_window.tcl)
+	$(call run,route_window_tt,env PREVIOUS_DB=$(FLOW_BUILD)/8_route.odb SPEF=$(FLOW_BUILD)/8_route.spef CORNERS=tt $(OPENROAD_SESSION) scripts/port_window.tcl)
+	$(call run,route_window_ff,env PREVIOUS_DB=$(FLOW_BUILD)/8_route.odb SPEF=$(FLOW_BUILD)/8_route.spef CORNERS=ff $(OPENROAD_SESSION) scripts/port_window.tcl)
+	@grep -h "^port window" $(LOGS)/route_window_*.log
 	cp $(FLOW_BUILD)/8_route.odb $@
 
 route: $(FLOW_OUT)/route.odb
@@ -226,9 +240,20 @@ final: $(FLOW_OUT)/final.gds
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session of its own corner, from an SDC without the driving cell. The abstract is
-# checked in the build folder and copied out only when the monitor keep-out is clear and nothing lies above M7.
+# checked in the build folder and copied out only when the monitor keep-out is clear and nothing lies above M7. Both
+# grades take their timing models and mode constraints from the same routed block: tkm at 941 ps and tkm_1200 at
+# 833 ps.
 VIEW_DIR ?= build/views
 TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+GRADES := tkm:941 tkm_1200:833
+
+define grade_views
+	$(call run,views_$(1)_ss,env CORE_PERIOD_PS=$(2) VIEW_NAME=$(1) PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_timing.tcl)
+	$(call run,views_$(1)_ff,env CORE_PERIOD_PS=$(2) VIEW_NAME=$(1) PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ff $(OPENROAD_SESSION) flow/views_timing.tcl)
+	$(call run,views_$(1)_sdc_func,env CORE_PERIOD_PS=$(2) PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/$(1)_func.sdc SDC_FILE=constraints/tkm_func.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_sdc.tcl)
+	$(call run,views_$(1)_sdc_shift,env CORE_PERIOD_PS=$(2) PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/$(1)_shift.sdc SDC_FILE=constraints/tkm_shift.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_sdc.tcl)
+
+endef
 
 views: $(FLOW_OUT)/final.gds flow/views_physical.tcl flow/views_timing.tcl flow/views_sdc.tcl flow/views_header.tcl \
   scripts/check_abstract.py
@@ -239,12 +264,9 @@ views: $(FLOW_OUT)/final.gds flow/views_physical.tcl flow/views_timing.tcl flow/
 	$(call run,views_abstract,$(OPENROAD_PYTHON) scripts/check_abstract.py --tech $(TECH_LEF) $(FLOW_BUILD)/views/tkm.lef)
 	@grep -E "^(PASS|FAIL)" $(LOGS)/views_abstract.log
 	cp $(FLOW_BUILD)/views/tkm.lef $(VIEW_DIR)/tkm.lef
-	$(call run,views_ss,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_timing.tcl)
-	$(call run,views_ff,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(FLOW_BUILD)/views/tkm_func_model.sdc CORNERS=ff $(OPENROAD_SESSION) flow/views_timing.tcl)
-	$(call run,views_sdc_func,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_func.sdc SDC_FILE=constraints/tkm_func.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_sdc.tcl)
-	$(call run,views_sdc_shift,env PREVIOUS_DB=$(FLOW_OUT)/final.odb STAGE_SPEF=$(VIEW_DIR)/tkm.spef VIEW_SDC=$(VIEW_DIR)/tkm_shift.sdc SDC_FILE=constraints/tkm_shift.sdc CORNERS=ss $(OPENROAD_SESSION) flow/views_sdc.tcl)
+	$(foreach grade,$(GRADES),$(call grade_views,$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade)))))
 	cp $(FLOW_OUT)/final.gds $(VIEW_DIR)/tkm.gds
-	@for view in tkm.gds tkm.lef tkm.v tkm.spef tkm_ss.lib tkm_ff.lib tkm_func.sdc tkm_shift.sdc; do \
+	@for view in tkm.gds tkm.lef tkm.v tkm.spef $(COMMITTED_VIEWS); do \
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
 	@ls -l $(VIEW_DIR)
 
@@ -256,7 +278,8 @@ check-abstract:
 # COMMITTED VIEWS
 # The abstract, the timing models and the mode constraints are kept in views/, and signoff compares them with every
 # new build. GDS, netlist and SPEF are only built.
-COMMITTED_VIEWS := tkm.lef tkm_ss.lib tkm_ff.lib tkm_func.sdc tkm_shift.sdc
+COMMITTED_VIEWS := tkm.lef tkm_ss.lib tkm_ff.lib tkm_func.sdc tkm_shift.sdc tkm_1200_ss.lib tkm_1200_ff.lib \
+  tkm_1200_func.sdc tkm_1200_shift.sdc
 
 views-update: check-abstract
 	@for view in $(COMMITTED_VIEWS); do \
@@ -267,8 +290,9 @@ views-update: check-abstract
 # ARC TABLE
 # The timing models' port arcs next to the routed block's own timing of the same ports, one corner a session.
 views-arcs:
-	python3 scripts/view_arcs.py --database $(FLOW_OUT)/final.odb --spef $(VIEW_DIR)/tkm.spef --sdc $(VIEW_DIR)/tkm_func.sdc \
-	  --model ss $(VIEW_DIR)/tkm_ss.lib --model ff $(VIEW_DIR)/tkm_ff.lib --work $(FLOW_BUILD)/views/arcs
+	$(foreach grade,tkm tkm_1200,python3 scripts/view_arcs.py --database $(FLOW_OUT)/final.odb --spef $(VIEW_DIR)/tkm.spef \
+	  --sdc $(VIEW_DIR)/$(grade)_func.sdc --model ss $(VIEW_DIR)/$(grade)_ss.lib --model ff $(VIEW_DIR)/$(grade)_ff.lib \
+	  --work $(FLOW_BUILD)/views/arcs_$(grade) &&) true
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_OUT)/place.odb

@@ -56,9 +56,12 @@ def main():
         if slack >= args.slack:
             continue
         source = check["source_path"]
-        launch = check["source_clock_path"][-1]["arrival"] * 1e12 if check.get("source_clock_path") else 0.0
-        capture_path = check.get("target_clock_path") or []
-        capture = capture_path[-1]["arrival"] * 1e12 - check.get("target_clock_time", 0.0) if capture_path else None
+        # Before the tree the clocks are ideal: the data starts at zero, and the clock paths give no arrival.
+        source_clock = check.get("source_clock_path") or []
+        target_clock = check.get("target_clock_path") or []
+        propagated = any(point["instance"] and point["pin"].endswith("/Y") for point in source_clock + target_clock)
+        launch = source_clock[-1]["arrival"] * 1e12 if propagated and source_clock else 0.0
+        capture = target_clock[-1]["arrival"] * 1e12 - check.get("target_clock_time", 0.0) if propagated and target_clock else None
         # The data path starts at the launching pin, after the clock pin of its register.
         data = [point for point in source if point.get("pin") != check["source_clock_path"][-1]["pin"]] \
             if check.get("source_clock_path") else source
@@ -85,7 +88,8 @@ def main():
         if slack < entry["worst"] or entry["worst_path"] is None:
             entry["worst"] = slack
             entry["worst_path"] = (first["pin"], data[-1]["pin"])
-        entry["launch"].append(launch)
+        if propagated:
+            entry["launch"].append(launch)
         if capture is not None:
             entry["capture"].append(capture)
         entry["data"].append(data[-1]["arrival"] * 1e12 - launch)
@@ -115,8 +119,9 @@ def main():
         print(f"  worst path: {entry['worst_path'][0]} -> {entry['worst_path'][1]} ({entry['worst']:.1f} ps)")
         print("  start registers: " + ", ".join(f"{reg} ({count})" for reg, count in entry["starts"].most_common(6)))
         print("  end registers: " + ", ".join(f"{reg} ({count})" for reg, count in entry["endregs"].most_common(6)))
-        print(f"  launch arrival {min(entry['launch']):.1f} to {max(entry['launch']):.1f} ps"
-              + (f", capture arrival {min(entry['capture']):.1f} to {max(entry['capture']):.1f} ps" if entry["capture"] else ""))
+        if entry["launch"]:
+            print(f"  launch arrival {min(entry['launch']):.1f} to {max(entry['launch']):.1f} ps"
+                  + (f", capture arrival {min(entry['capture']):.1f} to {max(entry['capture']):.1f} ps" if entry["capture"] else ""))
         print("  cells: " + ", ".join(f"{master} {count}" for master, count in masters.most_common(8))
               + "; threshold voltage " + ", ".join(f"{vt} {count}" for vt, count in sorted(vts.items())))
 

@@ -17,4 +17,5 @@ set corner [lindex [split $::env(CORNERS)] 0]
 report_checks -path_delay max -corner $corner -path_group core_clk -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max $::env(SLACK_MAX) -format json > $::env(PATHS_JSON)
 puts "paths written to $::env(PATHS_JSON)"
-puts "period [get_property [get_clocks core_clk] period] ps, setup WNS [sta::format_time [sta::worst_slack -max] 1] ps, TNS [sta::format_time [sta::total_negative_slack -max] 1] ps"
+puts [format "period %.0f ps, setup WNS %.1f ps, TNS %.1f ps at %s" [get_property [get_clocks core_clk] period] \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] $corner]
