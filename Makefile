@@ -33,7 +33,7 @@ ci-grade:
 ci-early: build/tkm/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/tkm/place.odb --out build/ci/early
 
-ci: ci-function ci-grade ci-flow ci-early
+ci: ci-function ci-grade check-slice ci-flow ci-early
 
 # SIGN-OFF
 # The own checks run even when the signoff verdict fails, so that one run lists every miss.

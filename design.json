@@ -13,6 +13,7 @@
     "rtl/tkm_bank.sv",
     "rtl/tkm_prune.sv",
     "rtl/tkm_cand_queue.sv",
+    "rtl/tkm_result_slice.sv",
     "rtl/tkm_sorter.sv",
     "rtl/tkm.sv"
   ],

@@ -8,9 +8,10 @@ Embedded Accelerator for Sparse Pattern Processing*, section II.B. The lists are
 sorted key/value merge in section IV.B of the same paper. The retrieval vector processor carries 32 of these units, one per HBM
 pseudo-channel.
 
-The block is hardened flat on ASAP7 with ``core_clk`` at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The ports, registers and
-visible behaviour are in ``interface.rst``. This note covers the structure, the clocks and resets, the floorplan and the
-budgets.
+The block is hardened flat on ASAP7 and comes in two speed grades that share one layout: ``tkm`` with ``core_clk`` at
+1.0625 GHz (941 ps) and ``tkm_1200`` at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C. The flow closes the layout at 833 ps,
+and a block that meets 833 ps meets 941 ps too. The ports, registers and visible behaviour are in ``interface.rst``. This
+note covers the structure, the clocks and resets, the floorplan and the budgets.
 
 Data flow
 ---------
@@ -149,6 +150,32 @@ then discards up to and including it. An abort during the drain completes the be
 the last, the next entry is kept from the clear and sent as a final beat with ``res_last``. A valid/ready source must not change
 a beat on offer, so marking the offered beat as last is not allowed.
 
+Result stream slice
+~~~~~~~~~~~~~~~~~~~
+
+At fixed port delays the result stream keeps only the rest of the period inside the block. ``res_ready`` arrives 470 ps
+after the mean clock, and in the 1,062.5 MHz design it enabled the result register, the sorter's next-beat register, the
+read index and the result counter, 113 flop bits. On the released layout that class missed 833 ps by 81 ps at SS (run
+g01). With every cell on its paths SLVT it still missed by 36 ps there, and by 12.5 ps after the tree of run a1, where
+only its capturing flops were left LVT. A register slice therefore sits between the sorter and the result ports
+(``tkm_result_slice``, inside the sorter).
+
+- The slice has an output register (the ports) and one skid register. The sorter sees the slice's ready, which is the
+  skid register's valid flop inverted.
+- ``res_ready`` reaches only the output register's enable, the skid register's valid flop and one flop that registers
+  the accept at the ports, 52 flop bits, each behind one gate.
+- Beats leave in the order the sorter sent them. The result counter counts the registered accepts, one edge after the
+  port. The drain ends only with the slice empty, so the count is final before DONE.
+- An abort during the drain keeps the behaviour at the ports. The beat on offer at the ports completes unchanged, and if
+  it was not the last, exactly one more beat follows, marked with ``res_last``. That beat is the skid register's when it
+  is full, else the sorter's beat on offer, which the slice takes on the abort edge. The sorter then empties its own
+  registers.
+- A core reset clears both valid flops, and ``res_valid`` stays ANDed with the reset.
+
+The slice adds one cycle of latency to the first beat of a drain. The top-level bench never aborts while the slice is
+still empty and the sorter already offers its first beat, so ``tests/tkm_result_slice_tb.sv`` drives the slice alone with
+random back-pressure and aborts (``make check-slice``, run by ``make checks``).
+
 Clocks, resets and modes
 ------------------------
 
@@ -160,8 +187,8 @@ Clocks, resets and modes
      - period
      - domain
    * - ``core_clk``
-     - 941 ps
-     - everything but the APB front end. Setup uncertainty 28 ps (58 ps in the flow before the tree is built), hold 8 ps. Setup closes at SS, hold at SS and FF.
+     - 941 ps (``tkm``), 833 ps (``tkm_1200``)
+     - everything but the APB front end. Setup uncertainty 28 ps (58 ps in the flow before the tree is built), hold 8 ps. Setup closes at SS, hold at SS, TT and FF.
    * - ``apb_clk``
      - 10 ns
      - APB front end. Asynchronous to ``core_clk``.
@@ -204,11 +231,22 @@ Modes:
    * - ``func``
      - 0
      - 0
-     - ``core_clk`` 941 ps, ``apb_clk`` 10 ns
+     - ``core_clk`` 941 or 833 ps, ``apb_clk`` 10 ns
    * - ``shift``
      - 1
      - 1
      - both at 10 ns. Clock gates are open.
+
+Speed grades
+~~~~~~~~~~~~
+
+Both grades read the same constraint files. ``constraints/tkm_func.sdc`` and ``tkm_shift.sdc`` take the ``core_clk`` period
+in ps from ``CORE_PERIOD_PS``, which each sign-off configuration sets for its modes (``signoff/tkm.toml`` 941,
+``signoff/tkm_1200.toml`` 833) and the flow sets to 833. The bounds on the resets and the clock crossings follow the
+period. The port delays stay in ps at every grade (420 ps on the lanes, 470 ps on the result stream, 4.0 ns on APB),
+since the neighbours' delays do not shrink with our period. The flow's own bound on ``scan_en`` and ``test_mode``, which
+exists only while the flow leaves them free, stays at 941 ps. Tied to the period it would start 108 ps short on the
+``scan_en`` paths into the ``apb_clk`` registers, which met 941 ps by 11 to 12 ps at global route (run a0).
 
 Clock tree
 ~~~~~~~~~~

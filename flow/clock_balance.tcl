@@ -27,8 +27,13 @@ proc branch_buffer {pin} {
 
 # LATE BRANCHES
 # Port registers on the west edge sit at the far end of the tree, beyond the keep-out, and arrive later than the
-# target. Each branch buffer above a late port register takes its clock one level higher up the tree, which
-# saves one buffer's delay for its whole branch.
+# target. Each branch buffer above a late port register takes its clock one level higher up the tree, which saves one
+# buffer's delay for its whole branch. The net one level up can lie across the keep-out, and in run a1 two such moves
+# made the latest register 9 ps later, so a move is kept only when its latest port register comes earlier.
+proc latest_offset {pins} {
+  return [tcl::mathfunc::max {*}[balance_offsets "trial" $pins]]
+}
+
 set port_clock_pins [port_register_clock_pins]
 puts "port registers: [llength $port_clock_pins]"
 set late_tolerance $::env(BALANCE_LATE_PS)
@@ -38,17 +43,27 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   foreach pin $port_clock_pins offset $offsets {
     if {$offset <= $late_tolerance} continue
     set branch [branch_buffer $pin]
-    if {$branch ne ""} { dict set branches [$branch getName] $branch }
+    if {$branch ne ""} { dict lappend branches [$branch getName] $pin }
   }
   if {[dict size $branches] == 0} break
-  dict for {name branch} $branches {
-    set input [$branch findITerm A]
-    set above [net_above [$input getNet] 1]
+  set kept 0
+  dict for {name pins} $branches {
+    set input [[[ord::get_db_block] findInst $name] findITerm A]
+    set below [$input getNet]
+    set before [latest_offset $pins]
     $input disconnect
-    $input connect $above
+    $input connect [net_above $below 1]
+    estimate_parasitics -placement
+    if {[latest_offset $pins] < $before} {
+      incr kept
+    } else {
+      $input disconnect
+      $input connect $below
+      estimate_parasitics -placement
+    }
   }
-  puts "port balance late pass $pass: [dict size $branches] branch buffers moved up one level"
-  estimate_parasitics -placement
+  puts "port balance late pass $pass: $kept of [dict size $branches] branch buffers moved up one level"
+  if {$kept == 0} break
 }
 
 # EARLY REGISTERS

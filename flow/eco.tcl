@@ -3,7 +3,6 @@ load_stage $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # EXTRACTED PARASITICS
 # A swap between the LVT and SLVT flavours of a cell keeps its footprint and pin shapes, so the routed wires and
@@ -16,69 +15,6 @@ set fast [lindex [split $::env(CORNERS)] end]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set slvt_limit 32.0
 report_stage eco_start
-
-# CELL COUNTS
-proc logic_cells {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$master isBlock]} continue
-    incr cells
-    if {[regexp {_SL$} [$master getName]]} { incr slvt }
-  }
-  return [list $cells $slvt]
-}
-
-proc slack_ps {corner min_max} {
-  set scene [sta::find_scene $corner]
-  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
-}
-
-# PATH STAGES
-# A path is walked back from the pin ahead of its endpoint to its launching register or port. Registers, clock
-# gates, the SRAM and clock tree cells are left out: a faster register or clock buffer would shorten hold paths in
-# both modes.
-proc path_stages {path_end} {
-  set points {}
-  foreach pin [lrange [[$path_end path] pins] 1 end] {
-    if {[$pin is_top_level_port]} break
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]} break
-    set arrival [[sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] arrival]
-    set points [linsert $points 0 [list $inst $pin [sta::time_sta_ui $arrival]]]
-  }
-  set stages {}
-  set previous {}
-  foreach point $points {
-    lassign $point inst pin arrival
-    if {[$pin is_driver] && $previous ne "" && [lindex $previous 0] eq $inst} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        lappend stages [list $inst [expr {$arrival - [lindex $previous 2]}]]
-      }
-    }
-    set previous $point
-  }
-  return [lsort -real -decreasing -index 1 $stages]
-}
-
-proc slvt_twin {inst} {
-  global db
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
-    return NULL
-  }
-  return [$db findMaster $twin]
-}
-
-proc swap {inst master} {
-  if {![$inst swapMaster $master]} {
-    error "swapMaster failed on [$inst getName] to [$master getName]"
-  }
-}
 
 # SWAP ROUNDS
 # Each round takes every endpoint below the setup margin at the slow corner and moves the two slowest stages of its

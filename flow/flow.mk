@@ -85,45 +85,62 @@ synth: $(FLOW_OUT)/synth.v
 
 # FLOORPLAN
 $(STAMPS)/floorplan: FORCE | $(FLOW_OUT)/synth.v
-	$(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.py flow/floorplan.py $(SETUP_FILES),CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) BANK_CHANNEL=$(BANK_CHANNEL))
+	$(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.py flow/floorplan.py flow/vt_share.py $(SETUP_FILES),CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) BANK_CHANNEL=$(BANK_CHANNEL))
 
 $(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan
 	$(call run,floorplan_netlist,env STAGE_DB=$(FLOW_BUILD)/1_netlist.odb SYNTH_NETLIST=$(FLOW_OUT)/synth.v CORNERS=ss $(OPENROAD) flow/floorplan.tcl)
 	$(call no_unmatched,floorplan_netlist)
 	$(call run,floorplan_scan,$(OPENROAD_PYTHON) flow/scan_swap.py $(FLOW_BUILD)/1_netlist.odb $(FLOW_BUILD)/2_scan.odb)
 	$(call run,floorplan,$(OPENROAD_PYTHON) flow/floorplan.py $(FLOW_BUILD)/2_scan.odb $(FLOW_BUILD)/3_floorplan.odb)
+	$(call run,floorplan_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/3_floorplan.odb)
 	@grep -E "^(core|reserved|keep-out|utilization)" $(LOGS)/floorplan.log
+	@grep SLVT $(LOGS)/floorplan_vt.log
 	cp $(FLOW_BUILD)/3_floorplan.odb $@
 
 floorplan: $(FLOW_OUT)/floorplan.odb
 
 # POWER GRID
 $(STAMPS)/pdn: FORCE | $(FLOW_OUT)/floorplan.odb
-	$(call stamp,$(FLOW_OUT)/floorplan.odb flow/pdn.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/floorplan.odb flow/pdn.tcl flow/vt_share.py $(SETUP_FILES),)
 
 $(FLOW_OUT)/pdn.odb: $(STAMPS)/pdn
 	$(call run,pdn,env PREVIOUS_DB=$(FLOW_OUT)/floorplan.odb STAGE_DB=$(FLOW_BUILD)/4_pdn.odb CORNERS=ss $(OPENROAD) flow/pdn.tcl)
+	$(call run,pdn_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/4_pdn.odb)
+	@grep SLVT $(LOGS)/pdn_vt.log
 	cp $(FLOW_BUILD)/4_pdn.odb $@
 
 pdn: $(FLOW_OUT)/pdn.odb
 
 # PLACEMENT
+# Repair never picks SLVT. After it, the worst core_clk paths get SLVT up to VT_SLVT_CAP percent of the cells, which
+# leaves room under the 32% limit for the later stages and the routed ECO. On the first 833 ps placement, margins of
+# 0, 10, 20 and 40 ps took the share to 1.7, 2.1, 2.6 and 3.6%, and each left only the res_ready paths, which are
+# SLVT from end to end already. 20 ps is four times what r11 lost from placement to the routed block, at 0.5% more
+# share than 10 ps.
+VT_SETUP_MARGIN ?= 20
+VT_SLVT_CAP ?= 24
+
 $(STAMPS)/place: FORCE | $(FLOW_OUT)/pdn.odb
-	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/report_place.tcl flow/vt_share.py \
-  flow/unit_map.py flow/picture.py $(SETUP_FILES),PLACE_DENSITY=$(PLACE_DENSITY) SORT_DEPTH=$(SORT_DEPTH))
+	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/vt_assign.tcl flow/report_place.tcl \
+  flow/vt_share.py flow/unit_map.py flow/picture.py $(SETUP_FILES),PLACE_DENSITY=$(PLACE_DENSITY) SORT_DEPTH=$(SORT_DEPTH) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLVT_CAP=$(VT_SLVT_CAP))
 
 $(FLOW_OUT)/place.odb: $(STAMPS)/place
 	$(call run,place_global,env PREVIOUS_DB=$(FLOW_OUT)/pdn.odb STAGE_DB=$(FLOW_BUILD)/5_global.odb CORNERS=ss $(OPENROAD) flow/place_global.tcl)
 	$(call run,place_scan,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/5_global.odb $(FLOW_BUILD)/5_scan.odb $(FLOW_BUILD)/reports/scan_chains.txt)
 	$(call run,place_opt,env PREVIOUS_DB=$(FLOW_BUILD)/5_scan.odb STAGE_DB=$(FLOW_BUILD)/5_place.odb CORNERS=ss $(OPENROAD) flow/place_opt.tcl)
 	$(call no_unmatched,place_opt)
-	$(call run,place_report,env PREVIOUS_DB=$(FLOW_BUILD)/5_place.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ss $(OPENROAD) flow/report_place.tcl)
-	$(call run,place_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/5_place.odb)
-	$(call run,place_map,$(OPENROAD_PYTHON) flow/unit_map.py $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/reports/place_units.txt)
+	$(call run,place_opt_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/5_place.odb)
+	$(call run,place_vt_assign,env PREVIOUS_DB=$(FLOW_BUILD)/5_place.odb STAGE_DB=$(FLOW_BUILD)/5_vt.odb REPORT_DIR=$(FLOW_BUILD)/reports VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLVT_CAP=$(VT_SLVT_CAP) CORNERS=ss $(OPENROAD) flow/vt_assign.tcl)
+	$(call no_unmatched,place_vt_assign)
+	$(call run,place_report,env PREVIOUS_DB=$(FLOW_BUILD)/5_vt.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ss $(OPENROAD) flow/report_place.tcl)
+	$(call run,place_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/5_vt.odb)
+	$(call run,place_map,$(OPENROAD_PYTHON) flow/unit_map.py $(FLOW_BUILD)/5_vt.odb $(FLOW_BUILD)/reports/place_units.txt)
 	$(call run,place_picture,$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/reports/place_units.txt $(FLOW_OUT)/place.png)
-	@grep SLVT $(LOGS)/place_vt.log
+	@echo "before the SLVT pass: $$(grep SLVT $(LOGS)/place_opt_vt.log)"
+	@grep -E "^VT:" $(LOGS)/place_vt_assign.log
+	@echo "after the SLVT pass: $$(grep SLVT $(LOGS)/place_vt.log)"
 	@cat $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/reports/place_summary.txt
-	cp $(FLOW_BUILD)/5_place.odb $@
+	cp $(FLOW_BUILD)/5_vt.odb $@
 
 place: $(FLOW_OUT)/place.odb
 
@@ -176,11 +193,13 @@ grt: $(FLOW_OUT)/grt.odb
 ROUTE_THREADS := 8
 
 $(STAMPS)/route: FORCE | $(FLOW_OUT)/grt.odb
-	$(call stamp,$(FLOW_OUT)/grt.odb $(FLOW_BUILD)/route.guide flow/route.tcl flow/port_registers.tcl scripts/port_window.tcl $(SETUP_FILES),)
+	$(call stamp,$(FLOW_OUT)/grt.odb $(FLOW_BUILD)/route.guide flow/route.tcl flow/port_registers.tcl scripts/port_window.tcl flow/vt_share.py $(SETUP_FILES),)
 
 $(FLOW_OUT)/route.odb: $(STAMPS)/route
 	$(call run,route,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/grt.odb STAGE_DB=$(FLOW_BUILD)/8_route.odb STAGE_SPEF=$(FLOW_BUILD)/8_route.spef GUIDE_FILE=$(FLOW_BUILD)/route.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/route.tcl)
+	$(call run,route_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/8_route.odb)
 	@grep -E "DRT-0199|Number of violations" $(LOGS)/route.log | tail -2
+	@grep SLVT $(LOGS)/route_vt.log
 	@cat $(FLOW_BUILD)/reports/route_summary.txt
 	$(call run,route_window_ss,env PREVIOUS_DB=$(FLOW_BUILD)/8_route.odb SPEF=$(FLOW_BUILD)/8_route.spef CORNERS=ss $(OPENROAD_SESSION) scripts/port_window.tcl)
 	$(call run,route_window_tt,env PREVIOUS_DB=$(FLOW_BUILD)/8_route.odb SPEF=$(FLOW_BUILD)/8_route.spef CORNERS=tt $(OPENROAD_SESSION) scripts/port_window.tcl)
@@ -220,13 +239,15 @@ FINAL_FROM ?= eco
 
 $(STAMPS)/final: FORCE | $(FLOW_OUT)/$(FINAL_FROM).odb
 	$(call stamp,$(FLOW_OUT)/$(FINAL_FROM).odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py \
-  flow/unit_map.py flow/picture.py $(SETUP_FILES),FINAL_FROM=$(FINAL_FROM))
+  flow/unit_map.py flow/picture.py flow/vt_share.py $(SETUP_FILES),FINAL_FROM=$(FINAL_FROM))
 
 $(FLOW_OUT)/final.gds: $(STAMPS)/final
 	$(call run,finish,env PREVIOUS_DB=$(FLOW_OUT)/$(FINAL_FROM).odb STAGE_DB=$(FLOW_BUILD)/10_final.odb STAGE_DEF=$(FLOW_BUILD)/10_final.def STAGE_NETLIST=$(FLOW_BUILD)/10_final.v CORNERS=ss $(OPENROAD) flow/finish.tcl)
 	$(call run,klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(FLOW_BUILD))
 	$(call run,gds,env GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=tkm -rd in_def=$(FLOW_BUILD)/10_final.def -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/10_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -E "^\[ERROR\]" $(LOGS)/gds.log; then echo "gds: stream errors"; exit 1; fi
+	$(call run,final_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/10_final.odb)
+	@grep SLVT $(LOGS)/final_vt.log
 	$(call run,power_sources,$(OPENROAD_PYTHON) flow/power_sources.py $(FLOW_BUILD)/10_final.odb $(FLOW_OUT)/power_sources.txt)
 	$(call run,final_picture,$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/10_final.gds $(FLOW_OUT)/final.png)
 	$(call run,final_map,$(OPENROAD_PYTHON) flow/unit_map.py $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/reports/final_units.txt)

@@ -30,9 +30,11 @@ foreach corner $corners {
 
 # DESIGN SETTINGS
 # Small cells stay barred as in the platform, and so does every flop but the SDFH scan flops.
+# SLVT is barred from every repair, so that it is spent only by the placement pass and the routed ECO. Both swap
+# masters in the database, which set_dont_use does not restrict.
 proc design_settings {} {
   global platform
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
   source $platform/setRC.tcl
   read_sdc $::env(SDC_FILE)
 }
@@ -41,6 +43,69 @@ proc load_stage {database} {
   read_db $database
   design_settings
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# SLVT SWAPS
+# The placement pass and the routed ECO share these.
+proc logic_cells {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$master isBlock]} continue
+    incr cells
+    if {[regexp {_SL$} [$master getName]]} { incr slvt }
+  }
+  return [list $cells $slvt]
+}
+
+proc slack_ps {corner min_max} {
+  set scene [sta::find_scene $corner]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+}
+
+# PATH STAGES
+# A path is walked back from the pin ahead of its endpoint to its launching register or port. Registers, clock
+# gates, the SRAM and clock tree cells are left out: a faster register or clock buffer would shorten hold paths in
+# both modes.
+proc path_stages {path_end} {
+  set points {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]} break
+    set arrival [[sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] arrival]
+    set points [linsert $points 0 [list $inst $pin [sta::time_sta_ui $arrival]]]
+  }
+  set stages {}
+  set previous {}
+  foreach point $points {
+    lassign $point inst pin arrival
+    if {[$pin is_driver] && $previous ne "" && [lindex $previous 0] eq $inst} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        lappend stages [list $inst [expr {$arrival - [lindex $previous 2]}]]
+      }
+    }
+    set previous $point
+  }
+  return [lsort -real -decreasing -index 1 $stages]
+}
+
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+proc swap {inst master} {
+  if {![$inst swapMaster $master]} {
+    error "swapMaster failed on [$inst getName] to [$master getName]"
+  }
 }
 
 # CHECKS

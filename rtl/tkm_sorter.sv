@@ -168,22 +168,27 @@ module tkm_sorter #(
   // DRAIN CONTROL
   logic [INDEX_WIDTH-1:0] entry_count;
   logic [INDEX_WIDTH-1:0] read_index;
-  logic                   abort_final;      // the next beat to load is the last one
+  logic                   abort_final;      // an abort has ended the fetches
   logic                   next_valid;
   logic                   next_last;
   logic [47:0]            next_data;
-  logic                   res_valid_q;
+  logic                   beat_valid;
+  logic                   beat_last;
+  logic [47:0]            beat_data;
+  logic                   beat_ready;
+  logic                   slice_idle;
+  logic                   port_accepted;
   logic                   fetch_more;
-  logic                   out_free;
-  logic                   load_out;
+  logic                   beat_free;
+  logic                   load_beat;
   logic                   load_next;
   logic                   finish;
 
   assign fetch_more = read_index < entry_count;
-  assign out_free = ~res_valid_q | res_ready;
-  assign load_out = next_valid & out_free & ~(query_abort & ~res_valid_q);
-  assign load_next = drain_active & fetch_more & ~abort_final & ~query_abort & (~next_valid | load_out);
-  assign finish = drain_active & ~next_valid & ~res_valid_q & (~fetch_more | abort_final);
+  assign beat_free = ~beat_valid | beat_ready;
+  assign load_beat = next_valid & beat_free & ~query_abort;
+  assign load_next = drain_active & fetch_more & ~abort_final & ~query_abort & (~next_valid | load_beat);
+  assign finish = drain_active & ~next_valid & ~beat_valid & slice_idle & (~fetch_more | abort_final);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -214,14 +219,12 @@ module tkm_sorter #(
   end
 
   // NEXT BEAT REGISTER
-  // The next entry waits here while a beat is on offer, so an abort that clears the array still has the entry
-  // that ends the packet.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || query_abort) begin
       next_valid <= 1'b0;
     end else if (load_next) begin
       next_valid <= 1'b1;
-    end else if (load_out || (query_abort && !res_valid_q)) begin
+    end else if (load_beat) begin
       next_valid <= 1'b0;
     end
   end
@@ -233,32 +236,49 @@ module tkm_sorter #(
     end
   end
 
-  // RESULT REGISTER
+  // BEAT REGISTER
+  // An abort empties this register. The slice takes its beat on that edge only when the packet needs one more.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      res_valid_q <= 1'b0;
-      res_last <= 1'b0;
-    end else if (load_out) begin
-      res_valid_q <= 1'b1;
-      res_last <= next_last | abort_final | query_abort;
-    end else if (res_ready) begin
-      res_valid_q <= 1'b0;
+    if (!reset_n || query_abort) begin
+      beat_valid <= 1'b0;
+    end else if (load_beat) begin
+      beat_valid <= 1'b1;
+    end else if (beat_ready) begin
+      beat_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_out) begin
-      res_data <= next_data;
+    if (load_beat) begin
+      beat_last <= next_last;
+      beat_data <= next_data;
     end
   end
 
-  assign res_valid = res_valid_q & reset_n;
+  // RESULT SLICE
+  tkm_result_slice u_result_slice (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .query_abort (query_abort),
+    .in_valid    (beat_valid),
+    .in_last     (beat_last),
+    .in_data     (beat_data),
+    .in_ready    (beat_ready),
+    .idle        (slice_idle),
+    .accepted    (port_accepted),
+    .res_valid   (res_valid),
+    .res_last    (res_last),
+    .res_data    (res_data),
+    .res_ready   (res_ready)
+  );
 
   // RESULT COUNT
+  // The count follows the registered accept, one edge after the port. It is final before drain_done rises, because
+  // the drain finishes only with the slice empty.
   always_ff @(posedge clk) begin
     if (!reset_n || query_start) begin
       result_count <= '0;
-    end else if (res_valid_q && res_ready) begin
+    end else if (port_accepted) begin
       result_count <= result_count + 1'b1;
     end
   end
@@ -272,7 +292,9 @@ module tkm_sorter #(
     if (reset_n) begin
       assert (threshold == entry_score[SORT_DEPTH-1]);
       assert (!(drain_active && candidate_valid));
-      assert (!(drain_active && res_valid_q && !res_last) || next_valid);
+      assert (!(drain_active && beat_valid && !beat_last) || next_valid);
+      assert (!(abort_final && (beat_valid || next_valid)));
+      assert (!(drain_done && port_accepted));
     end
   end
 `else
@@ -288,7 +310,9 @@ module tkm_sorter #(
     if (reset_n && reset_seen) begin
       assert (threshold == entry_score[SORT_DEPTH-1]);
       assert (!(drain_active && candidate_valid));
-      assert (!(drain_active && res_valid_q && !res_last) || next_valid);
+      assert (!(drain_active && beat_valid && !beat_last) || next_valid);
+      assert (!(abort_final && (beat_valid || next_valid)));
+      assert (!(drain_done && port_accepted));
     end
   end
 `endif

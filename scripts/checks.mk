@@ -5,7 +5,7 @@ CHECK_DATABASE ?= build/tkm/final.odb
 CHECK_FLOORPLAN ?= build/tkm/floorplan.odb
 CHECK_SYNTH ?= build/tkm/synth.v
 
-.PHONY: checks check-scan check-x check-targets
+.PHONY: checks check-scan check-x check-targets check-slice
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan: final
@@ -20,4 +20,13 @@ check-x: synth
 check-targets: final
 	openroad -python -exit scripts/targets.py $(CHECK_DATABASE) --floorplan $(CHECK_FLOORPLAN) --work build/checks/targets
 
-checks: check-scan check-x check-targets
+# RESULT SLICE ABORT CASES
+# The top-level bench never aborts while the slice is still empty and the sorter offers its first beat.
+check-slice:
+	mkdir -p build/checks/slice
+	verilator --binary --timing --assert -Wno-fatal --top-module tkm_result_slice_tb --Mdir build/checks/slice -o slice_tb \
+	  rtl/tkm_result_slice.sv tests/tkm_result_slice_tb.sv
+	build/checks/slice/slice_tb | tee build/checks/slice/slice_tb.log
+	grep -q "^BENCH PASS" build/checks/slice/slice_tb.log
+
+checks: check-scan check-x check-targets check-slice

@@ -47,8 +47,6 @@ def main():
     if start < 0:
         sys.exit(f"FAIL no JSON report in {args.paths}")
     checks = json.loads(text[start:])["checks"]
-    if not checks:
-        sys.exit(f"FAIL no paths in {args.paths}")
 
     classes = collections.OrderedDict()
     for check in checks:

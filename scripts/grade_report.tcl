@@ -1,6 +1,6 @@
 # Setup paths of one block at one grade, written as JSON for scripts/grade_report.py. The grade's period comes from
-# CORE_PERIOD_PS through the constraints. A routed block is read with the SPEF in SPEF, an earlier one with
-# placement estimates. Every core_clk endpoint with less than SLACK_MAX ps of setup slack at the first corner is kept.
+# CORE_PERIOD_PS through the constraints. A routed block is read with the SPEF in SPEF, a globally routed one with
+# its guides in GUIDE_FILE, an earlier one with placement estimates. Every core_clk endpoint with less than SLACK_MAX ps of setup slack at the first corner is kept.
 source flow/setup.tcl
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
 load_stage $::env(PREVIOUS_DB)
@@ -9,6 +9,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     error "no parasitics in $::env(SPEF)"
   }
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GUIDE_FILE)] && $::env(GUIDE_FILE) ne ""} {
+  read_guides $::env(GUIDE_FILE)
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -93,3 +93,9 @@ name = "abstract_keepout"
 build = "cp tests/cases/abstract_keepout.lef build/views/tkm.lef"
 command = "make check-abstract"
 says = "FAIL OBS clear of the keep-out"
+
+[[fault]]
+name = "slice_take_unguarded"
+patch = "tests/faults/slice_take_unguarded.patch"
+command = "make check-slice"
+says = "BENCH FAIL"
