@@ -19,7 +19,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - main clock, 941 ps
+     - main clock, 941 ps (``tkm``) or 833 ps (``tkm_1200``)
    * - ``core_rst_n``
      - in
      - async

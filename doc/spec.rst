@@ -253,38 +253,44 @@ Clock tree
 
 The tree builder would put the clock gates of the SRAM clocks on a separate early tree. The flow takes the sixteen SRAM
 gates off before the tree is built, sizes them up (``ICGx8DC``) because an ``ICGx1`` gave 240 ps of slew at the macro pin,
-and hangs each one on the register tree two buffers above the nearest register of its own bank. The macro clock pins then
-see the clock slightly ahead of the registers (273 ps against a register mean of 297 ps at SS, run r04), which suits the
-50 ps hold requirement of the macro inputs.
+and hangs them on the register tree of their own bank. Each read gate takes the clock two buffers above the nearest
+register, so that the read data leaves a little ahead of the registers' clock. Each write gate takes it at that
+register's leaf (``SRAM_WRITE_LEVELS`` 0), about 70 ps after the read clock, because the read data, the add and the
+saturation reach the write data pins in the same cycle. On the released layout that path missed 833 ps by 76 ps with
+both gates two buffers up (run g01). The SRAM write inputs that come from registers lose the same amount of hold, which the
+hold repair pays for with delay cells.
 
-The tree builder places its branch points without regard to the keep-out, which blocks routing on M1 to M7. Buffers that
-fall inside it are legalized onto its edge, and in run r07 one of them drove the 17 leaf buffers of the west edge from
-70 um away round the keep-out, which made the ingress registers 55 ps later than the register mean at SS. The flow
+The tree is built around the keep-out (``-obstruction_aware``). Buffers that still land inside it are legalized onto its
+edge, and in run r07 one of them drove the 17 leaf buffers of the west edge from 70 um away round the keep-out. The flow
 therefore moves every tree buffer that lies more than 25 um from the middle of its loads to that middle, so that the long
 wire carries a single load and ``repair_clock_nets`` can buffer it.
 
-Signoff holds the registers on port paths to within 5% of the period (47.05 ps) of the mean arrival of all registers, at
-every corner. After the tree the flow measures both at SS as signoff does, midway between early and late arrival. A port
-register more than 20 ps after the mean has the buffer above its leaf buffer moved one level up the tree, and one more
-than 16 ps before it gets a buffer on its leaf net, about 30 ps at SS. In run r11 the port registers lie within 36.4 ps of
-the register mean at SS after routing.
+Signoff holds the registers on port paths to within 5% of the period of the mean arrival of all registers at every corner,
+41.65 ps at 833 ps. The flow aims at 25 ps. The lane and result inputs arrive at fixed delays of 420 and 470 ps, so their
+capturing registers gain from a late clock, while the output paths have about 200 ps to spare. The balance therefore aims
+the port registers 10 ps after the register mean (``BALANCE_TARGET_PS``). A port register more than 15 ps after the target
+has the buffer above its leaf buffer moved one level up the tree, and the move is kept only if that register comes
+earlier, since the net one level up can lie across the keep-out. A port register more than 15 ps before the target gets a
+buffer on its leaf net, about 30 ps at SS.
 
-The balance runs on placement estimates of the clock wires, which cross the keep-out where the routed wires go round it.
-At global route the west column's registers come out later than the balance saw, by 12 to 28 ps in runs r10 and r11, and
-in r10 17 port registers ended up to 48.3 ps after the mean. Repeating the balance at global route did not help (runs r12
-to r15): the late port registers are the ingress registers that capture the lane stall chain, so each picosecond taken
-from them came back as a setup miss on that chain, and hold repair left misses too. The port skew is therefore a thin
-figure of each run, and the records give it.
+Placement estimates take clock wires straight across the keep-out, where the routed wires go round it, and in runs r10 and
+r11 the west column came out 12 to 28 ps later at global route than the balance saw. The flow therefore routes the built
+tree globally, measures each port register's offset from the register mean on that route, and corrects the placement
+figure by the difference before it balances (-3.6 to +10.9 ps in run a1). After detailed routing the window is measured
+at SS, TT and FF, one corner a session as signoff does, and the flow stops before the ECO if any corner is outside the
+limit.
 
 Placement keeps a margin for the tree. Until the tree is built the flow reads ``core_clk`` with 58 ps of setup
 uncertainty, 30 ps more than sign-off, because the lane stall chain launches from multiplier registers on the far side of
-the tree and lost 37 to 43 ps to launch and capture skew once the tree was built (runs r09 and r10). With the margin the
-ECO swapped 49 cells instead of 213 (run r11).
+the tree and lost 37 to 43 ps to launch and capture skew once the tree was built (runs r09 and r10).
 
-Timing repair after the tree uses a hold margin of 10 ps at FF. The flow's sessions load SS and FF together, so the
-reference register of the port budgets is chosen for both corners at once, and in run r07 it lay 11 ps later at FF than the
-one that signoff chooses with FF alone. The flow therefore reads the ``func`` constraints with a hold budget of -15 ps on
-the ``core_clk`` inputs (``PORT_HOLD_MARGIN``). Signoff and the hand-off views read the budgets of the port timing table.
+Hold is repaired at FF after the tree and at global route with a 20 ps margin on the functional paths, which covers the
+SLVT swaps of the routed ECO, and 10 ps on the scan shift paths, which run from a flop straight into its neighbour's SI pin
+and which no swap can shorten. At 20 ps for every path, 4,777 of the 9,353 hold buffers after the tree drove an SI pin
+directly (run a0). The flow's sessions load SS and FF together, so the reference register of the port budgets is chosen
+for both corners at once, and in run r07 it lay 11 ps later at FF than the one that signoff chooses with FF alone. The
+flow therefore reads the ``func`` constraints with a hold budget of -15 ps on the ``core_clk`` inputs
+(``PORT_HOLD_MARGIN``). Signoff and the hand-off views read the budgets of the port timing table.
 
 The flow leaves ``scan_en`` and ``test_mode`` free while it builds and repairs, so that their nets are buffered and the shift paths get hold repair. The sign-off modes hold them by case analysis.
 
@@ -363,9 +369,9 @@ only when both are set empty.
 Budgets
 -------
 
-Timing at SS with 5% derate early and late, 28 ps setup uncertainty and a 10% derate on the macro. A register-to-register path
-has about (941 - 28) / 1.05 = 870 ps of cell and wire delay, less clock skew. Placed timing at SS must be within 5% of the
-period (47 ps) before routing starts.
+Timing at SS with 5% derate early and late, 28 ps setup uncertainty and a 10% derate on the macro. The flow closes at
+833 ps, where a register-to-register path has about (833 - 28) / 1.05 = 767 ps of cell and wire delay, less clock skew
+(870 ps at 941 ps). Placed timing at SS must be within 5% of the period (42 ps) before routing starts.
 
 .. list-table::
    :header-rows: 1
@@ -381,15 +387,15 @@ period (47 ps) before routing starts.
      - 240 ps macro access (218 ps typical plus 10%, an estimate), 24-bit saturating add, forward mux and 50 ps macro setup,
        about 700 ps
    * - posting lanes
-     - 420 ps input and output delay, so about 450 ps inside the block on each side
+     - 420 ps input and output delay, so about 385 ps inside the block on each side at 833 ps
    * - result stream
-     - 470 ps input and output delay
+     - 470 ps input and output delay, about 335 ps inside at 833 ps
    * - APB
      - 4.0 ns in and out on ``apb_clk``
 
 Throughput. A cycle-level estimate of the round-robin crossbar with head-of-line blocking and window alignment gave about 4.8
 postings a cycle on uniformly random lists of 256 postings a lane a window. The requirement is 4.0 postings a cycle (4.25 G
-postings/s). Peak is 8 when the lanes address eight different banks. The sweep needs 64 words a bank a window, against about
+postings/s at 941 ps, 4.8 G postings/s at 833 ps). Peak is 8 when the lanes address eight different banks. The sweep needs 64 words a bank a window, against about
 420 cycles a window of which about 40% leave the read port idle.
 
 Size. The plan took about 180 cells a sorter entry, so that ``SORT_DEPTH`` would move the count by about 1,500 cells from 32
@@ -399,7 +405,13 @@ cells (run r02) before the clock tree and hold repair. That is the planned size.
 judged against the planned figure in the sign-off limits (100,000 cells), which it multiplies by 1.5 into its ceiling on
 synthesized cells. Throughput does not depend on the depth.
 
-Vt. LVT is the base library. SLVT is held to 32% of the cells, counted by the project's own script.
+Vt. LVT is the base library. SLVT is held to 32% of the cells, counted by the project's own script after every stage. No
+repair command may pick SLVT. After the placement repair a scripted pass (``flow/vt_assign.tcl``) walks the worst path of
+every ``core_clk`` endpoint below 20 ps of setup and swaps its two slowest LVT stages to SLVT, round after round, up to
+24% of the cells, which leaves room under the limit for the routed ECO. At 833 ps it took setup at placement from
+-86.7 ps to -35.2 ps with 1,482 cells (2.6%), and what it left was the ``res_ready`` class alone, whose cells were all
+SLVT by then (run a1). The routed ECO swaps the slowest stages of the remaining misses in place, and undoes a swap that
+breaks hold.
 
 Power. We assume 2 mW per SRAM on top of the macro's Liberty power. The static IR drop is at most 2% per rail, fed at the
 crossings of the top's M8 straps with the block's M7 pins.

@@ -63,7 +63,7 @@ define no_unmatched
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts grt route eco final views check-floorplan ci-flow clean-flow
+.PHONY: FORCE synth floorplan pdn place cts grt route eco hold final views check-floorplan ci-flow clean-flow
 
 FORCE:
 
@@ -232,10 +232,34 @@ $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
 
 eco: $(FLOW_OUT)/eco.odb
 
+# ROUTED HOLD
+# Endpoints below the hold margin at FF that have setup to spare at SS get an LVT delay cell at the pin, sized so that
+# setup stays at the floor or above. Only the new cells are legalized, the whole block is detail-routed again on its
+# guides and extracted anew. With no endpoint below the margin the ECO block and its parasitics pass through as they
+# are. The margin covers the 4 to 6 ps by which flat timing at a top read hold inside a block worse than the block
+# alone, and the floor keeps the ECO's setup margin.
+HOLD_MARGIN ?= 6
+HOLD_SETUP_FLOOR ?= $(ECO_SETUP_MARGIN)
+
+$(STAMPS)/hold: FORCE | $(FLOW_OUT)/eco.odb
+	$(call stamp,$(FLOW_OUT)/eco.odb $(FLOW_BUILD)/8_route.spef flow/hold.tcl flow/vt_share.py $(SETUP_FILES),HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR))
+
+$(FLOW_OUT)/hold.odb: $(STAMPS)/hold
+	$(call run,hold,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/eco.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR) STAGE_DB=$(FLOW_BUILD)/9_hold.odb STAGE_SPEF=$(FLOW_BUILD)/9_hold.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/hold.tcl)
+	$(call no_unmatched,hold)
+	$(call run,hold_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_hold.odb)
+	@grep -E "^HOLD:" $(LOGS)/hold.log
+	@grep -E "DRT-0199|ANT-000[12]" $(LOGS)/hold.log | tail -3 || true
+	@grep SLVT $(LOGS)/hold_vt.log
+	@cat $(FLOW_BUILD)/reports/hold_start_summary.txt $(FLOW_BUILD)/reports/hold_summary.txt
+	cp $(FLOW_BUILD)/9_hold.odb $@
+
+hold: $(FLOW_OUT)/hold.odb
+
 # FINISH
-# Fill goes in last, on the ECO block or on the routed one as FINAL_FROM says, so that the final database, DEF,
+# Fill goes in last, on the hold block, the ECO block or the routed one as FINAL_FROM says, so that the final database, DEF,
 # netlist and GDS all come from one block. The SRAM has no layout of its own, so its cell stays empty in the GDS.
-FINAL_FROM ?= eco
+FINAL_FROM ?= hold
 
 $(STAMPS)/final: FORCE | $(FLOW_OUT)/$(FINAL_FROM).odb
 	$(call stamp,$(FLOW_OUT)/$(FINAL_FROM).odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py \
