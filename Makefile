@@ -36,10 +36,13 @@ ci-early: build/tkm/place.odb
 ci: ci-function ci-grade check-slice ci-flow ci-early
 
 # SIGN-OFF
-# The own checks run even when the signoff verdict fails, so that one run lists every miss.
+# Both grades are judged on the same build. The own checks run even when a signoff verdict fails, so that one run lists
+# every miss. SIGNOFF_ARGS passes options such as --record.
+SIGNOFF_ARGS ?=
+
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm_1200 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm_1200 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

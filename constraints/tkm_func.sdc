@@ -52,16 +52,23 @@ source /opt/signoff/sdc.tcl
 # corners, so the reference register of the port budgets is chosen for both at once, and it lay 11 ps later at FF than
 # the one that a session of the fast corner alone chooses. Sign-off reads the budgets without the margin.
 set port_hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
+# For the same reason the flow sets PORT_SETUP_MARGIN (ps) once the tree is built. At SS the reference register of its
+# two-corner sessions lay 31 ps earlier than the one that a session of the slow corner alone chooses, so the lane inputs
+# met 833 ps by 20.6 ps in the flow and missed by 10.2 ps in a session like sign-off's (run a2).
+set port_setup_margin 0
+if {[info exists ::env(PORT_SETUP_MARGIN)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set port_setup_margin $::env(PORT_SETUP_MARGIN)
+}
 
 # POSTING LANES
 set post_inputs [get_ports {post_valid[*] post_last[*] post_data[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 420 $post_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {420 + $port_setup_margin}] $post_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min $port_hold_margin $post_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 420 [get_ports {post_ready[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {post_ready[*]}]
 
 # RESULT STREAM
-set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports res_ready]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {470 + $port_setup_margin}] [get_ports res_ready]
 set_input_delay {*}[at_mean_arrival core_clk] -min $port_hold_margin [get_ports res_ready]
 set res_outputs [get_ports {res_valid res_last res_data[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 470 $res_outputs

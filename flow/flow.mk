@@ -21,11 +21,13 @@ export SDC_FILE
 # Hold at the core_clk inputs is repaired to 15 ps beyond the budget, which covers the reference register that the
 # flow's two-corner sessions choose (see constraints/tkm_func.sdc).
 PORT_HOLD_MARGIN ?= 15
+# Setup at the core_clk inputs is repaired against budgets 30 ps longer than the port timing table, for the same reason.
+PORT_SETUP_MARGIN ?= 30
 
 # Flow stages leave scan_en and test_mode free in the functional constraints, so that their nets are buffered and
 # shift paths get hold repair. The hand-off views hold them as sign-off does.
 OPENROAD_SESSION := openroad -exit -no_init -no_splash
-OPENROAD := env SCAN_FREE=1 PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(OPENROAD_SESSION)
+OPENROAD := env SCAN_FREE=1 PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_SETUP_MARGIN=$(PORT_SETUP_MARGIN) $(OPENROAD_SESSION)
 OPENROAD_PYTHON := openroad -python -exit
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
@@ -41,7 +43,7 @@ ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_
 # records the port hold margin and the core_clk period.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; echo '$(if $(findstring flow/setup.tcl,$(1)),PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) CORE_PERIOD_PS=$(CORE_PERIOD_PS))'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; echo '$(if $(findstring flow/setup.tcl,$(1)),PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_SETUP_MARGIN=$(PORT_SETUP_MARGIN) CORE_PERIOD_PS=$(CORE_PERIOD_PS))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
 endef
 
