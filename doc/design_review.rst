@@ -134,3 +134,65 @@ are named by their plusargs in ``design.json``.
      - The beat on offer completes unchanged. If it was not last, the next entry follows as one final beat with
        ``res_last``.
      - ``test=abort``
+
+Speed grade at 1,200 MHz
+------------------------
+
+The plan for the 1,200 MHz grade was read against the released layout's constraints, flow and run records, hunting faults
+at limits, mode changes and budgets, and the plan was changed for every finding below. Runs are named as in
+``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - Finding 108 ps takes thousands of SLVT swaps, which shorten hold at FF, where the routed block had +4.7 ps. The
+       routed ECO undoes every swap that breaks hold and cannot repair hold itself.
+     - Hold after the tree and at global route is repaired with a 20 ps margin on functional paths (10 ps on scan shift
+       paths). A routed hold step inserts delay cells that are not SLVT, routes the block again and extracts anew.
+     - runs a2 and a3 (hold at FF after the tree and at global route, ECO swaps undone for hold), h01 (the routed step on
+       the released block: 86 cells, hold +4.7 to +8.8 ps, 0 router violations), signoff ``slack`` at FF, TT and SS
+   * - G2
+     - serious
+     - With literal port delays the block side of each port path loses the whole 108 ps. ``res_ready`` into the drain
+       enables goes from about +40 ps to about -70 ps, and a flow bound on ``scan_en`` that follows the period starts
+       110 ps short.
+     - Port delays stay literal, the reset and crossing bounds follow ``CORE_PERIOD_PS``, and the flow's ``scan_en`` and
+       ``test_mode`` bound stays 941 ps. ``res_ready`` is a named class of ``scripts/grade_report.py``, and the result
+       stream slice cuts it.
+     - g01 (``res_ready`` -81.1 ps, -36.2 ps with every data cell SLVT), a1 (-12.5 ps after the tree, all data cells SLVT),
+       a0 (``scan_en`` meets the fixed bound by 11 to 12 ps), ``make check-slice`` and the bench's abort runs, signoff
+       ``slack`` and ``sdc``
+   * - G3
+     - serious
+     - The port-register window shrinks to 41.65 ps, and 1.0 reached 36.4 ps routed (48.3 ps on r10). The latest port
+       registers capture the stall chain.
+     - The tree is built round the keep-out and balanced on offsets corrected by a global route of the tree, aimed 10 ps
+       after the register mean and within 25 ps. The routed window is checked at SS, TT and FF before the ECO.
+     - a2 (routed window -12.1 to +29.0 ps at SS, -10.3 to +22.8 at TT, -8.5 to +19.1 at FF), the window check of every
+       flow run, signoff ``clocks``
+   * - G4
+     - serious
+     - Timing repair at 833 ps swaps to SLVT wherever it gains and can pass the 32% cap, and near the cap the ECO has no
+       room.
+     - Repair runs with SLVT barred. ``flow/vt_assign.tcl`` assigns SLVT on the worst cones at placement up to 24%, and
+       ``flow/vt_share.py`` counts the share after every stage.
+     - a1 (repair placed no SLVT cell, the pass took setup from -86.7 to -35.2 ps with 2.6%), a2 and a3 (share after each
+       stage), signoff's SLVT figure
+   * - G5
+     - serious
+     - The stall chain's data path is about 815 ps over 130 um, so SLVT alone may not find 108 ps. A skid entry that
+       holds a posting which lost its grant can be swept out of its window half (R2) or survive an abort (R5), and the
+       locked bench cannot gain a case for it.
+     - The cut is decided from the first 833 ps report. The chain met timing at placement with the SLVT pass and after the
+       tree in every 833 ps run, so no RTL change was made for it, and no skid entry exists. The one RTL change of the
+       grade is the result stream slice, whose abort case that the bench does not reach has its own bench.
+     - g01 (the chain at -93.0 ps on the released layout, closed by SLVT on its cells in a scratch session), a0, a1 and
+       a2 (no failing endpoint on the chain after the tree), the 833 ps path report of the release run

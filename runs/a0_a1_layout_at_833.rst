@@ -51,7 +51,10 @@ tree and its repair the sign-off constraints gave::
 The class was then short with no layout step left: every data cell SLVT, the port delay fixed at 470 ps, and its capturing
 registers within the port-register window. This decided the result stream slice (commit 6dd8f97). The lane stall chain,
 for which a registered stall with a skid entry per lane had been written up as the other candidate, met timing at
-placement and after the tree in both runs, so that change was not made.
+placement and after the tree in both runs, so that change was not made. A prototype of it in a scratch copy passed the
+locked bench at the same 4.86 postings a cycle, but a mutant that leaves the skid entries out of the sweep guard survived
+every locked run: by the time a sweep can start, the posting has moved from the skid entry into the product stage, which
+the guard already counts. The R2 guard would have needed a bench of its own.
 
 The port balance of a1 moved two and then four branch buffers one level up the tree, and the latest port register went
 from +18.9 to +29.6 ps after the target: the net one level up lay across the keep-out. A move is now kept only when its

@@ -2,8 +2,16 @@ include = ["signoff/tkm.limits.toml", "signoff/tkm_common.toml", "signoff/tkm_po
 design = "design.json"
 patience = 4
 
-# GRADE
+# GRADE AND MODES
 # 1,062.5 MHz. The constraints take the core_clk period from CORE_PERIOD_PS in ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/tkm_func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tkm_shift.sdc"]
 vars = { CORE_PERIOD_PS = "941" }
 
 # HAND-OFF VIEWS

@@ -2,8 +2,16 @@ include = ["signoff/tkm_1200.limits.toml", "signoff/tkm_common.toml", "signoff/t
 design = "design_1200.json"
 patience = 4
 
-# GRADE
+# GRADE AND MODES
 # 1,200 MHz on the same layout as tkm. The constraints take the core_clk period from CORE_PERIOD_PS in ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/tkm_func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tkm_shift.sdc"]
 vars = { CORE_PERIOD_PS = "833" }
 
 # HAND-OFF VIEWS

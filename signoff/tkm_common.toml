@@ -17,15 +17,6 @@ files = ["tb/tkm_tb.sv"]
 random_start = "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3"
 test_mode = "+test=workload +test_mode"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/tkm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tkm_shift.sdc"]
-
 # PORT LIMITS BEYOND THE LOCKED ONES
 [[timing.port]]
 name = "scan_*"
