@@ -36,13 +36,16 @@ ci-early: build/tkm/place.odb
 ci: ci-function ci-grade check-slice ci-flow ci-early
 
 # SIGN-OFF
-# Both grades are judged on the same build. The own checks run even when a signoff verdict fails, so that one run lists
-# every miss. SIGNOFF_ARGS passes options such as --record.
+# Both grades are judged on the same build, side by side. The own checks run even when a signoff verdict fails, so that
+# one run lists every miss. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_ARGS ?=
 
 signoff: final views
+	@mkdir -p build/signoff
 	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm_1200 $(SIGNOFF_ARGS) > build/signoff/tkm_1200.log 2>&1 & grade=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out build/signoff/tkm_1200 $(SIGNOFF_ARGS) || status=1; \
+	wait $$grade || status=1; \
+	cat build/signoff/tkm_1200.log; \
 	$(MAKE) checks || status=1; \
 	exit $$status
