@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The block is delivered as a flat hard macro. We hand over its GDS, an abstract LEF, the final netlist, SPEF, Liberty timing
-models at SS and FF, and the SDC of each mode. ``make views`` builds all of them from a clean checkout into ``build/views/``.
-The abstract, the two models and the two SDCs are also committed in ``views/``, and every sign-off run compares the built
-copies with them. All figures below come from run r16 unless another run is named, and the release run r17 on commit
-8ac13df gave the same figures.
+The block is delivered as a flat hard macro in two speed grades on one layout: ``tkm`` with ``core_clk`` at 941 ps and
+``tkm_1200`` at 833 ps. We hand over its GDS, an abstract LEF, the final netlist and SPEF, which both grades share, and
+for each grade Liberty timing models at SS and FF and the SDC of each mode. ``make views`` builds all of them from a clean
+checkout into ``build/views/``. The abstract, the models and the SDCs are also committed in ``views/``, and every sign-off
+run of either grade compares the built copies with them. All figures below come from the release run r18.
 
 Views
 -----
@@ -18,7 +18,7 @@ Views
      - built from
      - leaves out
    * - ``tkm.gds``
-     - the routed database after the ECO, with fill, streamed with the kit's cell GDS
+     - the routed database after the ECO and the routed hold step, with fill, streamed with the kit's cell GDS
      - the SRAM layout: ``fakeregfile_128x64`` has no GDS in the kit, so its cell is empty
    * - ``tkm.lef`` (committed)
      - the routed database, by ``write_abstract_lef`` with its default merging of shapes
@@ -30,11 +30,11 @@ Views
    * - ``tkm.spef``
      - OpenRCX on the routed database, the kit's single extraction rule set
      - corner-specific RC (ASAP7 has one set)
-   * - ``tkm_ss.lib``, ``tkm_ff.lib`` (committed)
-     - ``write_timing_model`` on the routed database with its SPEF, ``func`` mode, one corner a session, from the
-       functional SDC without ``set_driving_cell``
+   * - ``tkm_ss.lib``, ``tkm_ff.lib``, ``tkm_1200_ss.lib``, ``tkm_1200_ff.lib`` (committed)
+     - ``write_timing_model`` on the routed database with its SPEF, ``func`` mode, one corner and one grade a session,
+       from the functional SDC without ``set_driving_cell``
      - see below
-   * - ``tkm_func.sdc``, ``tkm_shift.sdc`` (committed)
+   * - ``tkm_func.sdc``, ``tkm_shift.sdc``, ``tkm_1200_func.sdc``, ``tkm_1200_shift.sdc`` (committed)
      - the project's SDC of each mode, written out by OpenSTA on the routed block with its SPEF, so that the port budgets
        refer to this layout's mean clock arrival
      - nothing
@@ -100,7 +100,7 @@ Power
 Clocks and resets
 -----------------
 
-- ``core_clk`` (941 ps) and ``apb_clk`` (10 ns) are asynchronous. The top must not time paths between them. Every crossing
+- ``core_clk`` (941 ps for ``tkm``, 833 ps for ``tkm_1200``) and ``apb_clk`` (10 ns) are asynchronous. The top must not time paths between them. Every crossing
   inside the block is synchronized.
 - ``core_rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are synchronized inside. They act on the next edge of
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.

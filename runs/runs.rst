@@ -196,3 +196,63 @@ Runs
      - 60,217
      - +338.6
      - ``r17_release.rst``
+   * - g01
+     - 8ac13df (release 1.0)
+     - timing of the released block at 833 ps, no change
+     - -93.0
+     - -58,885
+     - not run
+     - 0
+     - 0
+     - 8,055
+     - 60,217
+     - not run
+     - ``g01_released_at_833.rst``
+   * - a0
+     - 7ad8a37 (1.0 placement)
+     - global route at 833 ps
+     - -16.3 (flow), +7.8 (sign-off constraints)
+     - -103.6 (flow)
+     - +18.8 (FF)
+     - 0
+     - not run
+     - not measured
+     - 68,413
+     - +224.7 (placement)
+     - ``a0_a1_layout_at_833.rst``
+   * - a1
+     - 7ad8a37
+     - tree at 833 ps, stopped
+     - -17.0 (flow), -12.5 (sign-off constraints)
+     - -559.8 (flow)
+     - +5.4 (FF)
+     - not run
+     - not run
+     - not measured
+     - 63,774
+     - +228.7 (placement)
+     - ``a0_a1_layout_at_833.rst``
+   * - a2
+     - 6dd8f97, e4774b0 after the ECO
+     - ECO, routed hold step, signoff without views
+     - +7.5 at 833 ps, +115.5 at 941 ps
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 8,352.8
+     - 63,827
+     - not run
+     - ``a2_a3_closure_at_833.rst``
+   * - h01
+     - e4774b0 on the r17 block
+     - routed hold step at a 10 ps margin
+     - +10.2 (941 ps, flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - 60,303
+     - not run
+     - ``h01_routed_hold_step.rst``
