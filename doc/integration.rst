@@ -44,7 +44,7 @@ The Liberty models leave out the following, and the top must allow for it:
 - The 5% OCV derates (10% on the SRAM). Without them the block's own input setup and hold equal the models' to 0.1 ps
   (table below). With them the block is 10 to 30 ps worse, so the top must apply its own derates to the models.
 - A minimum clock-to-output. Each output has one arc from the longest path, so hold at the top from the block's outputs
-  is optimistic by the spread of that output's paths (144 ps at SS on ``post_ready[0]``, table below).
+  is optimistic by the spread of that output's paths (148 ps at SS on ``post_ready[0]``, table below).
 - Shift mode. ``scan_en`` and ``test_mode`` have no arcs, the resets have setup arcs only, and the bounds on the clock
   crossings are not in the models.
 - Power, slew and capacitance limits. ``VDD`` and ``VSS`` appear as plain input pins.
@@ -136,134 +136,152 @@ cycle outside.
      - 4.0 ns
      - 4.0 ns
 
-The models against the block's own timing of the same ports (``make views-arcs``, run r16). Times are in ps from the
-clock edge at ``core_clk``, outputs at the SDC's 4 fF load. The block's columns are OpenSTA on the routed database with
-the view's SPEF, one corner a session: with the view SDC as it is, without its driving cells, and without driving cells
-and derates.
+The models against the block's own timing of the same ports (``make views-arcs`` on run a3, whose views are the committed
+ones). Times are in ps from the clock edge at ``core_clk``, outputs at the SDC's 4 fF load. The block's columns are
+OpenSTA on the routed database with the view's SPEF, one corner a session: with the view SDC as it is, without its driving
+cells, and without driving cells and derates. The arcs count from the clock edge, so the models of both grades are equal,
+and so are the block's columns with either grade's SDC.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 22 12 14 14 14
+   :widths: 8 16 20 11 11 11 11 12
 
    * - corner
      - port
      - arc
-     - model
+     - model, 941 ps
+     - model, 833 ps
      - block
      - block, no drivers
      - block, no drivers or derates
    * - SS
      - ``post_data[0]``
      - setup
-     - -89.2
-     - -88.8
-     - -66.2
-     - -89.1
+     - -62.5
+     - -62.5
+     - -58.8
+     - -38.2
+     - -62.5
    * - SS
      - ``post_data[0]``
      - hold
-     - 149.0
-     - 197.3
-     - 170.4
-     - 149.0
+     - 129.3
+     - 129.3
+     - 176.4
+     - 151.7
+     - 129.3
    * - SS
      - ``res_ready``
      - setup
-     - 67.4
-     - 81.5
+     - -27.0
+     - -27.0
+     - -22.9
+     - -1.8
+     - -27.0
+   * - SS
+     - ``res_ready``
+     - hold
+     - 139.1
+     - 139.1
+     - 185.4
+     - 160.4
+     - 139.1
+   * - SS
+     - ``res_data[0]``
+     - clock-to-output max
+     - 405.3
+     - 405.3
+     - 448.5
+     - 419.6
+     - 399.6
+   * - SS
+     - ``res_data[0]``
+     - clock-to-output min
+     - 404.9
+     - 404.9
+     - 389.6
+     - 363.9
+     - 383.1
+   * - SS
+     - ``post_ready[0]``
+     - clock-to-output max
+     - 584.4
+     - 584.4
+     - 636.1
+     - 607.1
+     - 578.2
+   * - SS
+     - ``post_ready[0]``
+     - clock-to-output min
+     - 577.4
+     - 577.4
+     - 440.1
+     - 414.4
+     - 436.2
+   * - FF
+     - ``post_data[0]``
+     - setup
+     - -68.1
+     - -68.1
+     - -60.2
+     - -53.7
+     - -68.1
+   * - FF
+     - ``post_data[0]``
+     - hold
+     - 100.9
+     - 100.9
+     - 123.0
+     - 114.9
+     - 100.9
+   * - FF
+     - ``res_ready``
+     - setup
+     - -32.2
+     - -32.2
+     - -24.7
+     - -17.7
+     - -32.2
+   * - FF
+     - ``res_ready``
+     - hold
      - 97.1
-     - 67.4
-   * - SS
-     - ``res_ready``
-     - hold
-     - 176.4
-     - 214.8
-     - 193.4
-     - 176.4
-   * - SS
-     - ``res_data[0]``
-     - clock-to-output max
-     - 385.8
-     - 429.9
-     - 398.7
-     - 379.7
-   * - SS
-     - ``res_data[0]``
-     - clock-to-output min
-     - 385.2
-     - 371.5
-     - 343.6
-     - 361.7
-   * - SS
-     - ``post_ready[0]``
-     - clock-to-output max
-     - 575.1
-     - 629.0
-     - 597.8
-     - 569.3
-   * - SS
-     - ``post_ready[0]``
-     - clock-to-output min
-     - 574.1
-     - 436.1
-     - 408.2
-     - 429.7
-   * - FF
-     - ``post_data[0]``
-     - setup
-     - -82.4
-     - -76.1
-     - -68.8
-     - -82.4
-   * - FF
-     - ``post_data[0]``
-     - hold
-     - 112.6
-     - 135.2
-     - 126.1
-     - 112.6
-   * - FF
-     - ``res_ready``
-     - setup
-     - 26.8
-     - 40.7
-     - 45.3
-     - 26.7
-   * - FF
-     - ``res_ready``
-     - hold
-     - 113.3
-     - 130.7
-     - 123.9
-     - 113.3
+     - 97.1
+     - 118.1
+     - 109.9
+     - 97.1
    * - FF
      - ``res_data[0]``
      - clock-to-output max
-     - 228.2
-     - 247.9
-     - 236.6
-     - 225.3
+     - 238.8
+     - 238.8
+     - 258.0
+     - 247.7
+     - 235.9
    * - FF
      - ``res_data[0]``
      - clock-to-output min
-     - 227.6
-     - 214.8
-     - 204.8
-     - 215.5
+     - 238.6
+     - 238.6
+     - 225.2
+     - 216.2
+     - 227.5
    * - FF
      - ``post_ready[0]``
      - clock-to-output max
-     - 351.3
-     - 377.2
-     - 365.8
-     - 348.4
+     - 350.6
+     - 350.6
+     - 375.4
+     - 365.1
+     - 347.7
    * - FF
      - ``post_ready[0]``
      - clock-to-output min
-     - 346.7
-     - 256.3
-     - 246.3
-     - 259.3
+     - 347.9
+     - 347.9
+     - 258.4
+     - 249.3
+     - 262.4
 
 Test
 ----

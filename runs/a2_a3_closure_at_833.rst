@@ -70,3 +70,52 @@ SS was 302.3 ps, against 333.1 ps for the register that a session of SS alone pi
 ``core_clk`` inputs against budgets 30 ps longer once the tree is built (``PORT_SETUP_MARGIN``, commit 992b87e), as it
 already did for hold. After the full reroute of the hold step, signoff's own extraction read +7.5 ps on a2; the split
 between the reroute and the extraction was not measured.
+
+a3
+--
+
+a3 ran commit 992b87e, which adds that input margin, from synthesis to the fill at eight threads in a work tree. Its
+databases equal those of the clean checkout r18 stage for stage (synthesis, tree and global route compared byte for byte),
+and its views are the committed ones of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (flow)
+     - hold at FF (flow)
+     - cells, SLVT
+   * - placement, after the SLVT pass
+     - +23.2 ps (58 ps uncertainty)
+     - not timed
+     - 56,893, 1.8%
+   * - tree, after repair
+     - +2.8 ps
+     - +8.3 ps
+     - 63,575, 1.6%
+   * - global route, after repair
+     - -13.8 ps
+     - +6.8 ps
+     - 63,876, 1.6%
+   * - detailed route
+     - -20.4 ps (the inputs, with the 30 ps margin)
+     - -1.6 ps
+     - 63,876, 1.6%
+   * - ECO, 44 cells to SLVT
+     - +10.7 ps
+     - -1.6 ps
+     - 63,876, 1.6%
+   * - routed hold step, 11 delay cells
+     - +5.9 ps
+     - +3.7 ps
+     - 63,887, 1.6%
+
+::
+
+    HOLD: 11 endpoints below 6.0 ps at ff before, 20 after, 11 cells inserted (BUFx2 11), 0 removed again,
+    hold WNS -1.6 -> 3.7 ps at ff, setup WNS 10.7 -> 5.9 ps at ss, 0 router violations, run time 1826 s
+
+The routed port window was -12.3 to +28.7 ps at SS, -10.4 to +22.5 ps at TT and -8.6 to +18.7 ps at FF for the 629
+registers of the lane and result ports. ``signoff run --only slack,clocks,ir,power`` on a3 for ``tkm_1200`` passed: setup
++5.9 ps at SS, +124.6 ps at TT, +167.0 ps at FF; hold +3.7 ps at FF; port registers 41.0 ps from the mean at SS (the scan
+chain end ``g_bank[1].u_bank.fifo_scores[124]``) against 41.65 ps.
