@@ -93,7 +93,7 @@ Power
   again above it. The pitch is the largest multiple of 0.064 um up to 10.8 um that puts the last pair 2 um inside the
   east edge.
 - The top's M8 straps cross them and feed them through V7 vias at the crossings. The block's static IR drop
-  (1.35%, 9.4 mV) was judged with sources at those crossings, for top M8 straps every 21.6 um for each net, ``VDD``
+  (1.44%, 10.1 mV, with ``core_clk`` at 833 ps) was judged with sources at those crossings, for top M8 straps every 21.6 um for each net, ``VDD``
   and ``VSS`` alternating (``signoff/tkm_power.toml``). The top must keep its M8 strap pitch at or below that.
 - The limit of 2% a rail is the block's own share. The drop in the top's grid comes on top and must be budgeted there.
 
@@ -104,14 +104,17 @@ Clocks and resets
   inside the block is synchronized.
 - ``core_rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are synchronized inside. They act on the next edge of
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.
-- The ``core_clk`` insertion delay at the registers is 320.8 ps at SS and 195.5 ps at FF, with 109.0 ps and 69.9 ps of
-  spread. The macros' clock pins see 298.6 ps at SS and 181.4 ps at FF on average. The top balances its own registers at the
-  lanes and the result stream against the insertion delay in the models.
-- The registers on port paths lie within 36.4 ps (SS) of the mean clock arrival, against the specification's limit of
-  47.05 ps.
-- Hold inside the block meets at FF with little margin (+4.7 ps). A top that times the block flat, with its own
+- The ``core_clk`` insertion delay at the registers is 317.0 ps at SS and 192.4 ps at FF, with 104.9 ps and 68.2 ps of
+  spread. The macros' clock pins see 327.4 ps at SS and 195.8 ps at FF on average, the write clocks of the SRAMs later
+  than their read clocks on purpose (``spec.rst``). The top balances its own registers at the lanes and the result stream
+  against the insertion delay in the models.
+- The registers on port paths lie within 41.0 ps (SS) of the mean clock arrival, against the specification's limit of
+  41.65 ps at 833 ps and 47.05 ps at 941 ps. The latest is the last flop of a scan chain, whose ``scan_out`` has a budget
+  in ``func`` mode.
+- Hold inside the block meets at FF with little margin (+3.7 ps). A top that times the block flat, with its own
   extraction and its own choice of reference register, can read a few picoseconds less and must repair such paths
   itself or read the block through its Liberty models.
+- The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
 
 Port timing
 -----------

@@ -255,7 +255,7 @@ The tree builder would put the clock gates of the SRAM clocks on a separate earl
 gates off before the tree is built, sizes them up (``ICGx8DC``) because an ``ICGx1`` gave 240 ps of slew at the macro pin,
 and hangs them on the register tree of their own bank. Each read gate takes the clock two buffers above the nearest
 register, so that the read data leaves a little ahead of the registers' clock. Each write gate takes it at that
-register's leaf (``SRAM_WRITE_LEVELS`` 0), about 70 ps after the read clock, because the read data, the add and the
+register's leaf (``SRAM_WRITE_LEVELS`` 0), 70 to 95 ps after the read clock at SS (run a0), because the read data, the add and the
 saturation reach the write data pins in the same cycle. On the released layout that path missed 833 ps by 76 ps with
 both gates two buffers up (run g01). The SRAM write inputs that come from registers lose the same amount of hold, which the
 hold repair pays for with delay cells.

@@ -256,3 +256,27 @@ Runs
      - 60,303
      - not run
      - ``h01_routed_hold_step.rst``
+   * - a3
+     - 992b87e
+     - ECO, routed hold step, timing, clock, power and IR checks of ``tkm_1200``
+     - +5.9 at 833 ps
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - 63,887
+     - not run
+     - ``a2_a3_closure_at_833.rst``
+   * - r18
+     - 1914b7d built, b606370 signed
+     - clean checkout, both grades SIGNOFF PASS with ``--record``, release runs; four-state check failed
+     - +5.9 at 833 ps, +113.9 at 941 ps
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 8,357.5
+     - 63,887
+     - +285.6 (833 ps)
+     - ``r18_release.rst``

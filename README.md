@@ -2,58 +2,82 @@
 
 `tkm` scores one learned-sparse query against up to eight sorted posting lists and returns the best `SORT_DEPTH` (24)
 documents in score order. Postings are weighted, routed through an 8x8 crossbar into eight SRAM score banks, swept window by
-window, pruned against a one-cycle threshold loop and insertion-sorted. It is hardened flat on ASAP7 at 1.0625 GHz (941 ps at
-SS, 0.63 V, 100 C) with eight `fakeregfile_128x64` two-port SRAMs, in a block of 178.416 x 120.960 um.
+window, pruned against a one-cycle threshold loop and insertion-sorted. It is hardened flat on ASAP7 with eight
+`fakeregfile_128x64` two-port SRAMs, in a block of 178.416 x 120.960 um, and one layout serves two speed grades: `tkm` with
+`core_clk` at 1.0625 GHz (941 ps) and `tkm_1200` at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C.
 
-![units of the released layout](runs/r17_units.png)
+![units of the layout of release 1.1](runs/r18_units.png)
 
-The picture shows the released layout by unit: ingress (blue), aligner (cyan), multipliers (green), crossbar (olive),
-banks with their SRAMs (orange, SRAMs light green), prune (red), candidate queue (pink), sorter (purple), registers
-(brown), and the monitor keep-out (grey). The routed layout is in `runs/r17_final.png`.
+The picture shows the layout by unit: ingress (blue), aligner (cyan), multipliers (green), crossbar (olive), banks with
+their SRAMs (orange, SRAMs light green), prune (red), candidate queue (pink), sorter (purple), registers (brown), and the
+monitor keep-out (grey). The routed layout is in `runs/r18_final.png`.
 
-**Status: SIGNOFF PASS, release 1.0.** The release commit is 8ac13df. Run r17 ran `make signoff` from a clean checkout
-of it, through synthesis, scan, clock tree, routing, the ECO, GDS, the hand-off views, the whole signoff run and the own
-checks, and exited 0 with `SIGNOFF PASS tkm: 31 passed`. `signoff run signoff/tkm.toml --release` then gave
-`SIGNOFF PASS tkm: 31 passed` on the same build. Nothing is pending. All figures below come from r17 unless another run is
-named, and they equal those of r16, the clean checkout of 48e64c7 that produced the committed views. What remains open is
-listed at the end.
+**Status: Release 1.0 (tag v1.0, commit 8ac13df) is the release. Main holds release candidate 1.1 at 1,200 MHz, which is not
+signed off.** Run r18 ran `make signoff` from a clean checkout (the layout and views built at commit 1914b7d, the
+sign-off run at b606370, which adds only the committed views and documents). Both grades gave SIGNOFF PASS, `tkm` and
+`tkm_1200` with 30 checks passed each, with `--record`, and `signoff run --release` then gave SIGNOFF PASS at both grades (31 checks passed each) on the same build.
+One of the project's own checks fails on that build: the four-state reset simulation finds `res_last` unknown while
+`res_valid` is 0 after reset, in the RTL and in the synthesized netlist, because the new result slice loads its output
+register on every free cycle and takes `res_last` from a sorter register without reset. The miss stands in
+`signoff/pending`, and no 1.1 tag was made. Every other own check passed. All figures below come from r18 unless another
+run is named.
 
-## Targets and results
+## Targets and results, `tkm_1200` (833 ps)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | +15.0 ps after the ECO (-0.2 ps before it, 49 cells swapped to SLVT) | r17 |
-| hold at FF, TT and SS, both modes | slack >= 0 | +4.7 ps (FF), +13.5 ps (TT), +26.7 ps (SS) | r17 |
-| `shift` mode at 10 ns | slack >= 0 | setup +371.5 ps, hold +4.7 ps | r17 |
-| threshold loop, one cycle, no exception | slack >= 0 | +338.6 ps, 144 cells in 8.1 x 10.3 um | r17 (own check) |
-| sustained throughput, uniform random lists | >= 4.0 postings a cycle | 4.86 (32,722 in 6,734 cycles) | r17 (`test=workload`) |
-| peak throughput, conflict-free lanes | 8 postings a cycle | 8 for 384 cycles | r17 (`test=peak`) |
-| placed cells | about 50,000 (planned size 55,810 at `SORT_DEPTH` 24) | 60,217 routed | r02, r17 |
-| die area | 21,581.1 to 21,581.3 um2 | 21,581.2 um2 (178.416 x 120.960 um) | r17 |
-| utilization at floorplan (core less keep-out) | 54% | 54.31% | r17 (own check) |
-| monitor keep-out | free on every layer | blockage covers the reserved box; no row, cell or abstract shape in it | r17 (own checks) |
-| layers | M1 to M7, M8 and M9 free | nothing above M7 in the layout or the abstract | r17 |
-| SLVT share | <= 32% | 0.3% | r17 (own check) |
-| port registers from the register mean, `core_clk` | <= 47.05 ps | 36.4 ps | r17 |
-| clock insertion and skew at the registers, `core_clk` | reported | 320.8 ps and 109.0 ps at SS, 195.5 ps and 69.9 ps at FF | r17 (own check) |
-| static IR drop per rail | <= 2% | 1.35% (9.4 mV) | r17 |
-| slew, capacitance, fanout | Liberty and SDC | clean | r17 |
-| DRC (the kit's KLayout deck) | no rule beyond a stock block's | clean, on the 47 of 234 windows that the deck ran | r17 |
-| LVS, routing, grid | clean | clean (antennas not judged: the kit has no antenna rules) | r17 |
-| power on the workload (TT) | reported | 68.4 mW | r17 |
-| bench on RTL, synthesized and final netlists | all runs pass | 12 of 12, gate level 24 of 24 items | r17 |
-| bench from random values and with `test_mode` at 1 | pass | pass | r17 (coverage), f02 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r17 |
-| coverage | 90% lines and branches | 100% of 721 lines, 100% of 268 branches | r17 |
-| scan shift through every chain | all chains | 8 of 8 | r17 (own check) |
-| no unknown control output after reset (four-state) | none | none, RTL and synthesized netlist | r17 (own check) |
-| committed views equal the built ones | all | 5 of 5 | r17 |
+| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | +5.9 ps after the ECO and the routed hold step | r18 |
+| setup at TT and FF | reported | +124.6 ps (TT), +167.0 ps (FF) | r18 |
+| hold at FF, TT and SS, both modes | slack >= 0 | +3.7 ps (FF), +13.6 ps (TT), +27.1 ps (SS) | r18 |
+| `shift` mode at 10 ns | slack >= 0 | setup +226.6 ps, hold +3.7 ps | r18 |
+| port registers from the register mean, `core_clk` | <= 41.65 ps | 41.0 ps | r18 |
+| threshold loop, one cycle, no exception | slack >= 0 | +285.6 ps at 833 ps, 151 cells from the register to itself in 14.6 x 6.5 um | r18 (own check) |
+| sustained throughput, uniform random lists | >= 4.0 postings a cycle (4.8 G postings/s) | 4.86 (32,722 in 6,734 cycles) (5.83 G postings/s) | r18 (`test=workload`) |
+| peak throughput, conflict-free lanes | 8 postings a cycle | 8 for 384 cycles | r18 (`test=peak`) |
+| power on the workload at TT, 833 ps | reported, against 68.4 mW of release 1.0 | 75.0 mW, leakage 1.12 mW | r18 |
+| static IR drop per rail, 2 mW per SRAM | <= 2% | 1.44% (10.1 mV) | r18 |
+
+## Targets and results, `tkm` (941 ps)
+
+| target | limit | measured | run |
+|---|---|---|---|
+| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0 | +113.9 ps | r18 |
+| setup at TT and FF | reported | +232.6 ps (TT), +275.0 ps (FF) | r18 |
+| hold at FF, TT and SS, both modes | slack >= 0 | +3.7 ps (FF), +13.6 ps (TT), +27.1 ps (SS) | r18 |
+| port registers from the register mean, `core_clk` | <= 47.05 ps | 41.0 ps | r18 |
+| sustained throughput | >= 4.0 postings a cycle (4.25 G postings/s) | 4.86 (32,722 in 6,734 cycles) (5.16 G postings/s) | r18 |
+| power on the workload at TT, 941 ps | reported, against 68.4 mW of release 1.0 | 69.3 mW, leakage 1.12 mW | r18 |
+| static IR drop per rail | <= 2% | 1.35% (9.5 mV) | r18 |
+
+## Targets and results, both grades
+
+| target | limit | measured | run |
+|---|---|---|---|
+| placed cells | about 50,000 (planned size 55,810 at `SORT_DEPTH` 24) | 63,887 routed | r02, r18 |
+| die area | 21,581.1 to 21,581.3 um2 | 21,581.2 um2 (178.416 x 120.960 um) | r18 |
+| utilization at floorplan (core less keep-out) | 54% | 54.27% | r18 (own check) |
+| monitor keep-out | free on every layer | blockage covers the reserved box; no row, cell or abstract shape in it | r18 (own checks) |
+| layers | M1 to M7, M8 and M9 free | nothing above M7 in the layout or the abstract | r18 |
+| SLVT share | <= 32% | 1.6% (1,048 of 63,887) (1.8% after the placement pass) | r18 (own check) |
+| clock insertion and skew at the registers, `core_clk` | reported | 317.0 ps insertion and 104.9 ps skew at SS, 192.4 ps and 68.2 ps at FF | r18 (own check) |
+| slew, capacitance, fanout | Liberty and SDC | clean | r18 |
+| DRC (the kit's KLayout deck) | no rule beyond a stock block's | clean | r18 |
+| LVS, routing, grid | clean | clean (antennas not judged: the kit has no antenna rules) | r18 |
+| bench on RTL, synthesized and final netlists | all runs pass | 12 of 12 at each grade, gate level clean | r18 |
+| bench from random values and with `test_mode` at 1 | pass | pass | r18 (coverage) |
+| result slice alone, aborts the bench does not reach | pass | 5,000 packets, 1,866 aborts with a tail beat | r18 (`make check-slice`) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | r18 |
+| coverage | 90% lines and branches | 100% of lines, 100% of branches | r18 |
+| scan shift through every chain | all chains | 8 of 8 | r18 (own check) |
+| no unknown control output after reset (four-state) | none | **missed**: `res_last` unknown while `res_valid` is 0, 291 samples, RTL and synthesized netlist | r18 (own check), `signoff/pending` |
+| committed views equal the built ones | all | 5 of 5 at each grade | r18 |
 
 There is one level, hardened flat, so flat timing is the level's own timing.
 
 ## Hand-off views
 
-`make views` builds every view from a clean checkout into `build/views/`:
+`make views` builds every view from a clean checkout into `build/views/`. Both grades share the layout, the abstract, the
+netlist and the parasitics, and each has its own timing models and mode constraints:
 
 | view | file | committed |
 |---|---|---|
@@ -61,21 +85,23 @@ There is one level, hardened flat, so flat timing is the level's own timing.
 | abstract | `tkm.lef` | `views/tkm.lef` |
 | netlist | `tkm.v` | no |
 | parasitics | `tkm.spef` | no |
-| timing models, SS and FF | `tkm_ss.lib`, `tkm_ff.lib` | `views/` |
-| mode constraints | `tkm_func.sdc`, `tkm_shift.sdc` | `views/` |
+| timing models, SS and FF | `tkm_ss.lib`, `tkm_ff.lib` (941 ps), `tkm_1200_ss.lib`, `tkm_1200_ff.lib` (833 ps) | `views/` |
+| mode constraints | `tkm_func.sdc`, `tkm_shift.sdc` (941 ps), `tkm_1200_func.sdc`, `tkm_1200_shift.sdc` (833 ps) | `views/` |
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
-every sign-off run. `make views-update` copies a new build into `views/`, and `make views-arcs` compares the models' port
-arcs with the block's own timing. What each view was built from and what it leaves out is in `doc/integration.rst`.
+every sign-off run of either grade. `make views-update` copies a new build into `views/`, and `make views-arcs` compares
+the models' port arcs with the block's own timing at both grades. What each view was built from and what it leaves out is
+in `doc/integration.rst`.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 17f9818 (`SORT_DEPTH` 24). Its checks were changed at commit f684bb4 so that they start after
-their domain's first reset, in a copy that synthesis does not read, and the synthesized netlist is unchanged (run f02).
-The frozen outline is a die of 178.416 x 120.960 um and a core of 174.096 x 116.640 um at a 2.16 um margin. The monitor
-keep-out is reserved at x 31.223 to 75.827 um and y 40.320 to 80.640 um in block coordinates, and blocked at x 31.212 to
-75.870 um and y 40.230 to 80.730 um, the next site and row edges. Later RTL changes need a reason from a report, a review
-or a failing test.
+The RTL of release 1.0 was frozen at commit 17f9818 (`SORT_DEPTH` 24) and stays buildable from the tag v1.0. Release 1.1
+changes one thing: a register slice on the result stream (`rtl/tkm_result_slice.sv`, commit 6dd8f97), because `res_ready`
+into the drain enables missed 833 ps with every cell on its paths SLVT (runs g01 and a1). The locked bench passes
+unchanged, with the same throughput. The lane stall chain met 833 ps by layout, so the registered stall that had been
+written up for it was not made (`runs/a0_a1_layout_at_833.rst`). The frozen outline is a die of 178.416 x 120.960 um and a
+core of 174.096 x 116.640 um. The monitor keep-out is reserved at x 31.223 to 75.827 um and y 40.320 to 80.640 um in block
+coordinates, and blocked at x 31.212 to 75.870 um and y 40.230 to 80.730 um, the next site and row edges.
 
 ## Layout of the repository
 
@@ -84,11 +110,11 @@ or a failing test.
 | `rtl/` | SystemVerilog, one module per file, top `tkm` |
 | `tb/` | self-checking testbench `tkm_tb`, simulation models of the SRAM and two kit cells, benches of the own checks |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/cases/` | generated stimulus and expected results (each file names its generator), and a bad abstract for the abstract check |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, placement, clock tree, routing, ECO, views) |
-| `scripts/` | own checks: floorplan, abstract, scan shift, four-state reset, targets that signoff does not measure, clock report, view arcs |
-| `signoff/` | sign-off configuration, locked limits and feed points |
+| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, planted faults in `faults/` |
+| `constraints/` | SDC of the `func` and `shift` modes, with the `core_clk` period from `CORE_PERIOD_PS` |
+| `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, placement, SLVT pass, clock tree, routing, ECO, routed hold step, views) |
+| `scripts/` | own checks: floorplan, abstract, scan shift, four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade |
+| `signoff/` | sign-off configurations of both grades (`tkm.toml`, `tkm_1200.toml` on `tkm_common.toml`), locked limits and feed points |
 | `views/` | committed hand-off views (generated by `make views`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
@@ -105,49 +131,59 @@ Test command (CI runs exactly this):
 
     make ci
 
-It runs `signoff run signoff/tkm.toml --only lock,design,bench,mutants,coverage`, the flow through placement with the
-floorplan check, and `signoff run --early` on the placed database.
+It runs `signoff run signoff/tkm.toml --only lock,design,bench,mutants,coverage`, the lock and design checks of
+`tkm_1200` with a check that `design_1200.json` matches its generator, the result slice's bench, the flow through
+placement with the floorplan check, and `signoff run --early` on the placed database.
 
-    make place          # synthesis, scan swap, floorplan, power grid, placement
-    make final          # clock tree, routing, ECO, fill, GDS
-    make views          # hand-off views in build/views, with the abstract check
+    make place          # synthesis, scan swap, floorplan, power grid, placement with the SLVT pass
+    make final          # clock tree, routing, ECO, routed hold step, fill, GDS
+    make views          # hand-off views of both grades in build/views, with the abstract check
     make views-update   # copy the built views into views/
-    make signoff        # whole sign-off run and the own checks
+    make signoff        # sign-off of both grades and the own checks
     make cases          # regenerate tests/cases from the model
 
-`build/` may be a link to a cache folder. Every stage saves a database and is redone only when the content of its inputs
-changes. `NUM_THREADS` (default 8) pins the thread count.
+The flow closes at 833 ps (`CORE_PERIOD_PS` in `flow/flow.mk`). `build/` may be a link to a cache folder. Every stage saves
+a database and is redone only when the content of its inputs changes. `NUM_THREADS` (default 8) pins the thread count.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, integration notes and review table (`doc/`). The keep-out is given in block coordinates from
-  the die, and the integration notes give each view's source and omissions, the pins, supplies and clock figures, and a
-  comparison of the models' port arcs with the block's own timing.
-- Full-size RTL, model and bench. All twelve runs pass, and so do a run from random initial values and a run with
-  `test_mode` at 1. Throughput measured at 4.86 postings a cycle, mutants and coverage above their bars. CI runs coverage
-  with the function checks.
-- Flow from RTL to GDS and hand-off views, with the frozen outline held as fixed numbers (`CORE_WIDTH`, `CORE_HEIGHT`)
-  and the keep-out taken from the die. The abstract leaves the keep-out open, and `make views` fails if it does not.
-- Release 1.0 (commit 8ac13df, run r17): `make signoff` from a clean checkout to SIGNOFF PASS, every own check passing, and
-  `signoff run --release` passing (r17). Sign-off figures recorded in `runs/signoff.csv`.
-- The views are committed in `views/` and compared by signoff with every build.
+- Both speed grades on one layout. `signoff/tkm.toml` (941 ps) and `signoff/tkm_1200.toml` (833 ps) read the same routed
+  block, each with its own design file and `CORE_PERIOD_PS`. Both gave SIGNOFF PASS in r18 with `--record`, and `signoff run --release` gave SIGNOFF PASS at both grades (31 checks passed each).
+- The first 833 ps report of the released block by unit and path class (g01), and the plan that followed: layout first,
+  then one RTL change for the one class that no layout step closed (`res_ready`, runs g01 and a1).
+- SLVT barred from every repair, with a scripted pass at placement and the share counted after every stage; the tree
+  round the keep-out with route-aware port balance and the routed window checked at SS, TT and FF; hold margins of 20 ps
+  on functional paths; a routed hold step with delay cells that are not SLVT (a2, a3, h01).
+- The review findings G1 to G5 of the grade, each with its runs and tests in `doc/design_review.rst`.
+- Views of both grades committed in `views/` and compared by signoff, and the port-arc comparison in
+  `doc/integration.rst`.
+- Release 1.0 stays buildable from its tag v1.0.
 
 Open:
 
-- Margins are thin: setup at SS +15.0 ps after the ECO, hold at FF +4.7 ps, and the port registers 36.4 ps from the mean
-  against 47.05 ps. The lane stall chain (multiplier stage, crossbar grant, aligner release, ingress pop) is the longest
-  path, and its capturing ingress registers are the latest port registers, so the port skew and that chain trade against
-  each other. The tree is balanced on placement estimates that cross the keep-out, and the routed west column came out 12
-  to 28 ps later (r10 failed at 48.3 ps). A balance at global route was tried and dropped (r12 to r15). A top that times
-  the block flat may read hold a few picoseconds worse than the block alone.
-- The ECO swaps cells to SLVT in place, since `repair_timing` on the routed database fails in this OpenROAD version. It has
-  no remedy for a miss that swaps cannot close, and it does not repair hold.
-- Four mutants survive, none of which changes a port in any cycle: the sorter array's clock-gate enable during reset and
-  its test enable, an SRAM write clock-gate enable, and one crossbar load enable (reasons in `runs/f02_bench_random_start.rst`).
-- The RTL checks stand twice, the frozen copy for synthesis and a copy that waits for reset for simulation, because any
-  other text in the synthesized files changed the mapped netlist (f02).
+- The four-state reset simulation fails on r18 (`signoff/pending`). After reset `res_last` is unknown while `res_valid`
+  is 0, in the RTL and in the synthesized netlist. The result slice loads its output register whenever it is free, and
+  `res_last` then takes the sorter's `beat_last`, which has no reset. The fix is to load `res_last` only with a beat
+  (`take & last_in`), which changes the netlist and needs the layout built again, so release 1.1 is not tagged. The
+  slice was tested on the locked bench, its own bench, coverage and mutants before it was taken, but not on this check.
+- Margins at 833 ps are thin: setup at SS +5.9 ps, hold at FF +3.7 ps, and the port registers 41.0 ps from the mean
+  against 41.65 ps. The latest port register is the last flop of a scan chain, whose `scan_out` has a budget in `func`
+  mode. The flow's balance and window check take only the 629 registers behind the lane and result ports, while signoff
+  counts 643, so the scan chain ends are not balanced.
+- The flow's two-corner sessions take the input budgets from a different reference register than signoff's one-corner
+  sessions (31 ps earlier at SS in a2, 11 ps later at FF in r07). The flow covers it with fixed margins
+  (`PORT_SETUP_MARGIN` 30 ps after the tree, `PORT_HOLD_MARGIN` 15 ps), which are measured figures and not a cure.
+- The routed hold step routes the whole block again on its guides (about 30 minutes), since incremental detailed routing
+  stopped with DRT-1231 on nets it had not touched (h01). It sizes its delay cells before the new wires are extracted, and
+  20 endpoints stayed below its 6 ps margin in r18.
+- The ECO swaps cells to SLVT in place, since `repair_timing` on the routed database fails in this OpenROAD version.
+- The result slice's abort with the slice still empty and the sorter's first beat on offer is reached only by its own
+  bench (`make check-slice`), which signoff runs as a planted fault but not as a bench, since an extra bench must have the
+  design's top.
+- Mutants that survive: the sorter array's clock-gate enable during reset and a clock gate's test enable stuck at 0 (of 30 drawn), and an SRAM write clock-gate enable stuck at 1 (of 20 in control). None of them changes a port in any cycle of the locked bench's runs.
+- The RTL checks stand twice, the frozen copy for synthesis and a copy that waits for reset for simulation (f02).
 - Not run: gate-level simulation with delays, and timing of the block inside a top.
 - Paths that touch the SRAM rest on its typical-only Liberty model and are estimates. The SRAM has no layout in the kit,
   so its cell in the GDS is empty.
