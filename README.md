@@ -32,7 +32,7 @@ run is named.
 | `shift` mode at 10 ns | slack >= 0 | setup +226.6 ps, hold +3.7 ps | r18 |
 | port registers from the register mean, `core_clk` | <= 41.65 ps | 41.0 ps | r18 |
 | threshold loop, one cycle, no exception | slack >= 0 | +285.6 ps at 833 ps, 151 cells from the register to itself in 14.6 x 6.5 um | r18 (own check) |
-| sustained throughput, uniform random lists | >= 4.0 postings a cycle (4.8 G postings/s) | 4.86 (32,722 in 6,734 cycles) (5.83 G postings/s) | r18 (`test=workload`) |
+| sustained throughput, uniform random lists | >= 4.0 postings a cycle (4.8 G postings/s) | 4.86, 32,722 in 6,734 cycles (5.83 G postings/s) | r18 (`test=workload`) |
 | peak throughput, conflict-free lanes | 8 postings a cycle | 8 for 384 cycles | r18 (`test=peak`) |
 | power on the workload at TT, 833 ps | reported, against 68.4 mW of release 1.0 | 75.0 mW, leakage 1.12 mW | r18 |
 | static IR drop per rail, 2 mW per SRAM | <= 2% | 1.44% (10.1 mV) | r18 |
@@ -45,7 +45,7 @@ run is named.
 | setup at TT and FF | reported | +232.6 ps (TT), +275.0 ps (FF) | r18 |
 | hold at FF, TT and SS, both modes | slack >= 0 | +3.7 ps (FF), +13.6 ps (TT), +27.1 ps (SS) | r18 |
 | port registers from the register mean, `core_clk` | <= 47.05 ps | 41.0 ps | r18 |
-| sustained throughput | >= 4.0 postings a cycle (4.25 G postings/s) | 4.86 (32,722 in 6,734 cycles) (5.16 G postings/s) | r18 |
+| sustained throughput | >= 4.0 postings a cycle (4.25 G postings/s) | 4.86, 32,722 in 6,734 cycles (5.16 G postings/s) | r18 |
 | power on the workload at TT, 941 ps | reported, against 68.4 mW of release 1.0 | 69.3 mW, leakage 1.12 mW | r18 |
 | static IR drop per rail | <= 2% | 1.35% (9.5 mV) | r18 |
 
@@ -58,12 +58,12 @@ run is named.
 | utilization at floorplan (core less keep-out) | 54% | 54.27% | r18 (own check) |
 | monitor keep-out | free on every layer | blockage covers the reserved box; no row, cell or abstract shape in it | r18 (own checks) |
 | layers | M1 to M7, M8 and M9 free | nothing above M7 in the layout or the abstract | r18 |
-| SLVT share | <= 32% | 1.6% (1,048 of 63,887) (1.8% after the placement pass) | r18 (own check) |
+| SLVT share | <= 32% | 1.6%, 1,048 of 63,887 (1.8% after the placement pass) | r18 (own check) |
 | clock insertion and skew at the registers, `core_clk` | reported | 317.0 ps insertion and 104.9 ps skew at SS, 192.4 ps and 68.2 ps at FF | r18 (own check) |
 | slew, capacitance, fanout | Liberty and SDC | clean | r18 |
-| DRC (the kit's KLayout deck) | no rule beyond a stock block's | clean | r18 |
+| DRC (the kit's KLayout deck) | no rule beyond a stock block's | clean, on the 47 of 234 windows that the deck ran | r18 |
 | LVS, routing, grid | clean | clean (antennas not judged: the kit has no antenna rules) | r18 |
-| bench on RTL, synthesized and final netlists | all runs pass | 12 of 12 at each grade, gate level clean | r18 |
+| bench on RTL, synthesized and final netlists | all runs pass | 12 of 12 at each grade, gate level 24 of 24 items | r18 |
 | bench from random values and with `test_mode` at 1 | pass | pass | r18 (coverage) |
 | result slice alone, aborts the bench does not reach | pass | 5,000 packets, 1,866 aborts with a tail beat | r18 (`make check-slice`) |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | r18 |
