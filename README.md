@@ -150,7 +150,8 @@ a database and is redone only when the content of its inputs changes. `NUM_THREA
 Closed:
 
 - Both speed grades on one layout. `signoff/tkm.toml` (941 ps) and `signoff/tkm_1200.toml` (833 ps) read the same routed
-  block, each with its own design file and `CORE_PERIOD_PS`. Both gave SIGNOFF PASS in r18 with `--record`, and `signoff run --release` gave SIGNOFF PASS at both grades (31 checks passed each).
+  block, each with its own design file and `CORE_PERIOD_PS`. Both gave SIGNOFF PASS in r18 with `--record`, and
+  `signoff run --release` gave SIGNOFF PASS at both grades (31 checks passed each).
 - The first 833 ps report of the released block by unit and path class (g01), and the plan that followed: layout first,
   then one RTL change for the one class that no layout step closed (`res_ready`, runs g01 and a1).
 - SLVT barred from every repair, with a scripted pass at placement and the share counted after every stage; the tree
@@ -182,7 +183,9 @@ Open:
 - The result slice's abort with the slice still empty and the sorter's first beat on offer is reached only by its own
   bench (`make check-slice`), which signoff runs as a planted fault but not as a bench, since an extra bench must have the
   design's top.
-- Mutants that survive: the sorter array's clock-gate enable during reset and a clock gate's test enable stuck at 0 (of 30 drawn), and an SRAM write clock-gate enable stuck at 1 (of 20 in control). None of them changes a port in any cycle of the locked bench's runs.
+- Mutants that survive: the sorter array's clock-gate enable during reset and a clock gate's test enable stuck at 0 (of
+  30 drawn), and an SRAM write clock-gate enable stuck at 1 (of 20 in control). The same three survived in release 1.0,
+  and the reasons are in `runs/f02_bench_random_start.rst`.
 - The RTL checks stand twice, the frozen copy for synthesis and a copy that waits for reset for simulation (f02).
 - Not run: gate-level simulation with delays, and timing of the block inside a top.
 - Paths that touch the SRAM rest on its typical-only Liberty model and are estimates. The SRAM has no layout in the kit,
