@@ -170,7 +170,8 @@ only its capturing flops were left LVT. A register slice therefore sits between 
   it was not the last, exactly one more beat follows, marked with ``res_last``. That beat is the skid register's when it
   is full, else the sorter's beat on offer, which the slice takes on the abort edge. The sorter then empties its own
   registers.
-- A core reset clears both valid flops, and ``res_valid`` stays ANDed with the reset.
+- A core reset clears both valid flops and ``res_last``, and ``res_valid`` stays ANDed with the reset. ``res_last`` loads
+  only with a beat, so it is 0 and known whenever ``res_valid`` is 0 (the sorter's own last flag has no reset).
 
 The slice adds one cycle of latency to the first beat of a drain. The top-level bench never aborts while the slice is
 still empty and the sorter already offers its first beat, so ``tests/tkm_result_slice_tb.sv`` drives the slice alone with

@@ -37,13 +37,15 @@ module tkm_result_slice (
   assign last_in = in_last | query_abort;
 
   // OUTPUT REGISTER
+  // res_last loads only with a beat, so that it stays known while the register is empty. The sorter's last flag has no
+  // reset and is unknown until its first beat.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
       res_last <= 1'b0;
     end else if (out_enable) begin
       out_valid <= skid_valid | take;
-      res_last <= skid_valid ? (skid_last | query_abort) : last_in;
+      res_last <= skid_valid ? (skid_last | query_abort) : (take & last_in);
     end
   end
 
