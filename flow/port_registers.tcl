@@ -1,14 +1,21 @@
 # PORT REGISTERS
-# Registers that take a functional input or drive a functional output.
+# Registers of core_clk that take an input or drive an output with a budget: the lanes, the result stream and the
+# scan chains of core_clk, whose scan_out ports keep their budget in func mode. Sign-off counts the chain ends among
+# the port registers, and in r18 the latest of them (a scan_out register, 41.0 ps against 41.65) was outside the
+# flow's balance.
 proc port_register_clock_pins {} {
-  set inputs [get_ports {post_valid[*] post_last[*] post_data[*] res_ready}]
-  set outputs [get_ports {post_ready[*] res_valid res_last res_data[*]}]
+  set inputs [get_ports {post_valid[*] post_last[*] post_data[*] res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6]}]
+  set outputs [get_ports {post_ready[*] res_valid res_last res_data[*] scan_out[0] scan_out[1] scan_out[2]
+    scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
   set pins [dict create]
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint_clock]] ne "core_clk"} continue
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
     if {$clock_pin ne ""} { dict set pins [get_full_name $clock_pin] $clock_pin }
   }
   foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    if {[get_full_name [get_property $path startpoint_clock]] ne "core_clk"} continue
     set start [get_property $path startpoint]
     if {[get_ports -quiet [get_full_name $start]] ne ""} continue
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
