@@ -14,15 +14,19 @@ set slow [lindex [split $::env(CORNERS)] 0]
 set fast [lindex [split $::env(CORNERS)] end]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set slvt_limit 32.0
-report_stage eco_start
+# The stage name sets the report names: eco after routing, hold_eco after the routed hold step.
+set eco_stage [expr {[info exists ::env(STAGE_NAME)] ? $::env(STAGE_NAME) : "eco"}]
+# Hold at the fast corner may not fall below this floor, or below the worst hold slack at the start if that is lower.
+set hold_limit [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0.0}]
+report_stage ${eco_stage}_start
 
 # SWAP ROUNDS
 # Each round takes every endpoint below the setup margin at the slow corner and moves the two slowest stages of its
-# worst path to SLVT. Any swap that lies on a hold path below zero at the fast corner is undone and barred from
-# later rounds, and if the misses lie elsewhere the whole round is undone.
+# worst path to SLVT. Any swap that lies on a hold path below the hold floor at the fast corner is undone and barred
+# from later rounds, and if the misses lie elsewhere the whole round is undone.
 set stages_per_path 2
 set max_rounds 40
-set hold_floor [expr {min(0.0, [lindex [slack_ps $fast min] 0])}]
+set hold_floor [expr {min($hold_limit, [lindex [slack_ps $fast min] 0])}]
 set barred [dict create]
 set swapped [dict create]
 set round 0
@@ -94,7 +98,7 @@ while {$round < $max_rounds} {
 
 # SWAP LIST
 file mkdir $::env(REPORT_DIR)
-set swap_list [open $::env(REPORT_DIR)/eco_swaps.txt w]
+set swap_list [open $::env(REPORT_DIR)/${eco_stage}_swaps.txt w]
 dict for {name old_master} $swapped {
   puts $swap_list "$name $old_master [[[$block findInst $name] getMaster] getName]"
 }
@@ -104,4 +108,4 @@ puts [format "ECO: %d rounds, %d cells to SLVT, %d barred for hold, setup WNS %.
   $round [dict size $swapped] [dict size $barred] $setup_wns $setup_margin]
 
 write_db $::env(STAGE_DB)
-report_stage eco
+report_stage $eco_stage

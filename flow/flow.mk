@@ -65,7 +65,7 @@ define no_unmatched
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts grt route eco hold final views check-floorplan ci-flow clean-flow
+.PHONY: FORCE synth floorplan pdn place cts grt route eco hold hold_eco final views check-floorplan ci-flow clean-flow
 
 FORCE:
 
@@ -258,10 +258,33 @@ $(FLOW_OUT)/hold.odb: $(STAMPS)/hold
 
 hold: $(FLOW_OUT)/hold.odb
 
+# ECO AFTER THE HOLD STEP
+# The routed hold step routes the whole block again, which moves setup at SS by several picoseconds either way (from
+# +12.9 to -3.3 ps in r19). The same in-place SLVT swaps then run on the hold block with its new extraction, and a swap
+# may not take hold at FF below the hold step's margin. With setup at the margin or above nothing is swapped and the
+# hold block passes through.
+$(STAMPS)/hold_eco: FORCE | $(FLOW_OUT)/hold.odb
+	$(call stamp,$(FLOW_OUT)/hold.odb $(FLOW_BUILD)/9_hold.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(HOLD_MARGIN))
+
+$(FLOW_OUT)/hold_eco.odb: $(STAMPS)/hold_eco
+	$(call run,hold_eco,env PREVIOUS_DB=$(FLOW_OUT)/hold.odb ROUTE_SPEF=$(FLOW_BUILD)/9_hold.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(HOLD_MARGIN) STAGE_NAME=hold_eco STAGE_DB=$(FLOW_BUILD)/9_hold_eco.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
+	$(call no_unmatched,hold_eco)
+	$(call run,hold_eco_shift,env PREVIOUS_DB=$(FLOW_BUILD)/9_hold_eco.odb ROUTE_SPEF=$(FLOW_BUILD)/9_hold.spef SDC_FILE=constraints/tkm_shift.sdc STAGE_NAME=hold_eco_shift REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco_shift.tcl)
+	$(call no_unmatched,hold_eco_shift)
+	$(call run,hold_eco_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_hold_eco.odb)
+	@grep -E "^ECO:" $(LOGS)/hold_eco.log
+	@grep SLVT $(LOGS)/hold_eco_vt.log
+	@cat $(FLOW_BUILD)/reports/hold_eco_start_summary.txt $(FLOW_BUILD)/reports/hold_eco_summary.txt $(FLOW_BUILD)/reports/hold_eco_shift_summary.txt
+	@grep WARNING $(LOGS)/hold_eco_shift.log || true
+	cp $(FLOW_BUILD)/9_hold_eco.odb $@
+
+hold_eco: $(FLOW_OUT)/hold_eco.odb
+
 # FINISH
-# Fill goes in last, on the hold block, the ECO block or the routed one as FINAL_FROM says, so that the final database, DEF,
-# netlist and GDS all come from one block. The SRAM has no layout of its own, so its cell stays empty in the GDS.
-FINAL_FROM ?= hold
+# Fill goes in last, on the block after the hold step's ECO, the hold block, the ECO block or the routed one as
+# FINAL_FROM says, so that the final database, DEF, netlist and GDS all come from one block. The SRAM has no layout of
+# its own, so its cell stays empty in the GDS.
+FINAL_FROM ?= hold_eco
 
 $(STAMPS)/final: FORCE | $(FLOW_OUT)/$(FINAL_FROM).odb
 	$(call stamp,$(FLOW_OUT)/$(FINAL_FROM).odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py \
