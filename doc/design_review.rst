@@ -156,9 +156,12 @@ at limits, mode changes and budgets, and the plan was changed for every finding 
      - Finding 108 ps takes thousands of SLVT swaps, which shorten hold at FF, where the routed block had +4.7 ps. The
        routed ECO undoes every swap that breaks hold and cannot repair hold itself.
      - Hold after the tree and at global route is repaired with a 20 ps margin on functional paths (10 ps on scan shift
-       paths). A routed hold step inserts delay cells that are not SLVT, routes the block again and extracts anew.
+       paths). A routed hold step inserts delay cells that are not SLVT, routes the block again and extracts anew. Since
+       that new route moves setup, the in-place SLVT swaps run once more after it (``hold_eco``), with hold at FF kept
+       at the hold step's 6 ps margin.
      - runs a2 and a3 (hold at FF after the tree and at global route, ECO swaps undone for hold), h01 (the routed step on
-       the released block: 86 cells, hold +4.7 to +8.8 ps, 0 router violations), signoff ``slack`` at FF, TT and SS
+       the released block: 86 cells, hold +4.7 to +8.8 ps, 0 router violations), r19 (the step took setup at SS from
+       +12.9 to -3.3 ps, and ``hold_eco`` back to +10.6 ps with hold at FF +6.7 ps), signoff ``slack`` at FF, TT and SS
    * - G2
      - serious
      - With literal port delays the block side of each port path loses the whole 108 ps. ``res_ready`` into the drain
@@ -176,7 +179,8 @@ at limits, mode changes and budgets, and the plan was changed for every finding 
        registers capture the stall chain.
      - The tree is built round the keep-out and balanced on offsets corrected by a global route of the tree, aimed 10 ps
        after the register mean and within 25 ps. The routed window is checked at SS, TT and FF before the ECO.
-     - a2 (routed window -12.1 to +29.0 ps at SS, -10.3 to +22.8 at TT, -8.5 to +19.1 at FF), the window check of every
+     - a2 (routed window -12.1 to +29.0 ps at SS, -10.3 to +22.8 at TT, -8.5 to +19.1 at FF), r19 (the balance and the
+       window check take the scan chain ends too, 641 registers, -9.1 to +30.9 ps at SS), the window check of every
        flow run, signoff ``clocks``
    * - G4
      - serious

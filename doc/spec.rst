@@ -412,7 +412,9 @@ every ``core_clk`` endpoint below 20 ps of setup and swaps its two slowest LVT s
 24% of the cells, which leaves room under the limit for the routed ECO. At 833 ps it took setup at placement from
 -86.7 ps to -35.2 ps with 1,482 cells (2.6%), and what it left was the ``res_ready`` class alone, whose cells were all
 SLVT by then (run a1). The routed ECO swaps the slowest stages of the remaining misses in place, and undoes a swap that
-breaks hold.
+breaks hold. The routed hold step that follows routes the whole block again, which moved setup at SS from +12.9 to
+-3.3 ps in run r19, so the same swaps run once more on its block (``hold_eco``), where a swap may not take hold at FF
+below the hold step's 6 ps margin.
 
 Power. We assume 2 mW per SRAM on top of the macro's Liberty power. The static IR drop is at most 2% per rail, fed at the
 crossings of the top's M8 straps with the block's M7 pins.
