@@ -220,17 +220,23 @@ ECO_SETUP_MARGIN ?= 10
 $(STAMPS)/eco: FORCE | $(FLOW_OUT)/route.odb
 	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 
+# One ECO pass: $(1) the stage name, $(2) the block it starts from, $(3) that block's parasitics, $(4) the database it
+# writes, $(5) further settings. The swaps are timed in shift mode after them, and the SLVT share is counted.
+define eco_pass
+	$(call run,$(1),env PREVIOUS_DB=$(2) ROUTE_SPEF=$(3) $(strip ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(5)) STAGE_DB=$(4) REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
+	$(call no_unmatched,$(1))
+	$(call run,$(1)_shift,env PREVIOUS_DB=$(4) ROUTE_SPEF=$(3) SDC_FILE=constraints/tkm_shift.sdc STAGE_NAME=$(1)_shift REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco_shift.tcl)
+	$(call no_unmatched,$(1)_shift)
+	$(call run,$(1)_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(4))
+	@grep -E "^ECO:" $(LOGS)/$(1).log
+	@grep SLVT $(LOGS)/$(1)_vt.log
+	@cat $(FLOW_BUILD)/reports/$(1)_start_summary.txt $(FLOW_BUILD)/reports/$(1)_summary.txt $(FLOW_BUILD)/reports/$(1)_shift_summary.txt
+	@grep WARNING $(LOGS)/$(1)_shift.log || true
+	cp $(4) $@
+endef
+
 $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
-	$(call run,eco,env PREVIOUS_DB=$(FLOW_OUT)/route.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DB=$(FLOW_BUILD)/9_eco.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
-	$(call no_unmatched,eco)
-	$(call run,eco_shift,env PREVIOUS_DB=$(FLOW_BUILD)/9_eco.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef SDC_FILE=constraints/tkm_shift.sdc STAGE_NAME=eco_shift REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco_shift.tcl)
-	$(call no_unmatched,eco_shift)
-	$(call run,eco_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_eco.odb)
-	@grep -E "^ECO:" $(LOGS)/eco.log
-	@grep SLVT $(LOGS)/eco_vt.log
-	@cat $(FLOW_BUILD)/reports/eco_start_summary.txt $(FLOW_BUILD)/reports/eco_summary.txt $(FLOW_BUILD)/reports/eco_shift_summary.txt
-	@grep WARNING $(LOGS)/eco_shift.log || true
-	cp $(FLOW_BUILD)/9_eco.odb $@
+	$(call eco_pass,eco,$(FLOW_OUT)/route.odb,$(FLOW_BUILD)/8_route.spef,$(FLOW_BUILD)/9_eco.odb,)
 
 eco: $(FLOW_OUT)/eco.odb
 
@@ -267,16 +273,7 @@ $(STAMPS)/hold_eco: FORCE | $(FLOW_OUT)/hold.odb
 	$(call stamp,$(FLOW_OUT)/hold.odb $(FLOW_BUILD)/9_hold.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(HOLD_MARGIN))
 
 $(FLOW_OUT)/hold_eco.odb: $(STAMPS)/hold_eco
-	$(call run,hold_eco,env PREVIOUS_DB=$(FLOW_OUT)/hold.odb ROUTE_SPEF=$(FLOW_BUILD)/9_hold.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(HOLD_MARGIN) STAGE_NAME=hold_eco STAGE_DB=$(FLOW_BUILD)/9_hold_eco.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
-	$(call no_unmatched,hold_eco)
-	$(call run,hold_eco_shift,env PREVIOUS_DB=$(FLOW_BUILD)/9_hold_eco.odb ROUTE_SPEF=$(FLOW_BUILD)/9_hold.spef SDC_FILE=constraints/tkm_shift.sdc STAGE_NAME=hold_eco_shift REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/eco_shift.tcl)
-	$(call no_unmatched,hold_eco_shift)
-	$(call run,hold_eco_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_hold_eco.odb)
-	@grep -E "^ECO:" $(LOGS)/hold_eco.log
-	@grep SLVT $(LOGS)/hold_eco_vt.log
-	@cat $(FLOW_BUILD)/reports/hold_eco_start_summary.txt $(FLOW_BUILD)/reports/hold_eco_summary.txt $(FLOW_BUILD)/reports/hold_eco_shift_summary.txt
-	@grep WARNING $(LOGS)/hold_eco_shift.log || true
-	cp $(FLOW_BUILD)/9_hold_eco.odb $@
+	$(call eco_pass,hold_eco,$(FLOW_OUT)/hold.odb,$(FLOW_BUILD)/9_hold.spef,$(FLOW_BUILD)/9_hold_eco.odb,ECO_HOLD_FLOOR=$(HOLD_MARGIN) STAGE_NAME=hold_eco)
 
 hold_eco: $(FLOW_OUT)/hold_eco.odb
 
