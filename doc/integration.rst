@@ -5,7 +5,7 @@ The block is delivered as a flat hard macro in two speed grades on one layout: `
 ``tkm_1200`` at 833 ps. We hand over its GDS, an abstract LEF, the final netlist and SPEF, which both grades share, and
 for each grade Liberty timing models at SS and FF and the SDC of each mode. ``make views`` builds all of them from a clean
 checkout into ``build/views/``. The abstract, the models and the SDCs are also committed in ``views/``, and every sign-off
-run of either grade compares the built copies with them. All figures below come from the release run r18.
+run of either grade compares the built copies with them. All figures below come from the release run r19.
 
 Views
 -----
@@ -44,7 +44,7 @@ The Liberty models leave out the following, and the top must allow for it:
 - The 5% OCV derates (10% on the SRAM). Without them the block's own input setup and hold equal the models' to 0.1 ps
   (table below). With them the block is 10 to 30 ps worse, so the top must apply its own derates to the models.
 - A minimum clock-to-output. Each output has one arc from the longest path, so hold at the top from the block's outputs
-  is optimistic by the spread of that output's paths (148 ps at SS on ``post_ready[0]``, table below).
+  is optimistic by the spread of that output's paths (130 ps at SS on ``post_ready[0]``, table below).
 - Shift mode. ``scan_en`` and ``test_mode`` have no arcs, the resets have setup arcs only, and the bounds on the clock
   crossings are not in the models.
 - Power, slew and capacitance limits. ``VDD`` and ``VSS`` appear as plain input pins.
@@ -104,14 +104,14 @@ Clocks and resets
   inside the block is synchronized.
 - ``core_rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are synchronized inside. They act on the next edge of
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.
-- The ``core_clk`` insertion delay at the registers is 317.0 ps at SS and 192.4 ps at FF, with 104.9 ps and 68.2 ps of
-  spread. The macros' clock pins see 327.4 ps at SS and 195.8 ps at FF on average, the write clocks of the SRAMs later
+- The ``core_clk`` insertion delay at the registers is 315.8 ps at SS and 190.7 ps at FF, with 89.9 ps and 58.8 ps of
+  spread. The macros' clock pins see 329.5 ps at SS and 197.3 ps at FF on average, the write clocks of the SRAMs later
   than their read clocks on purpose (``spec.rst``). The top balances its own registers at the lanes and the result stream
   against the insertion delay in the models.
-- The registers on port paths lie within 41.0 ps (SS) of the mean clock arrival, against the specification's limit of
-  41.65 ps at 833 ps and 47.05 ps at 941 ps. The latest is the last flop of a scan chain, whose ``scan_out`` has a budget
-  in ``func`` mode.
-- Hold inside the block meets at FF with little margin (+3.7 ps). A top that times the block flat, with its own
+- The 641 registers on port paths, the scan chain ends among them, lie within 31.7 ps (SS) of the mean clock arrival,
+  against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at 941 ps. The latest is
+  ``u_ingress.lane_last[5]``.
+- Hold inside the block meets at FF with little margin (+6.7 ps). A top that times the block flat, with its own
   extraction and its own choice of reference register, can read a few picoseconds less and must repair such paths
   itself or read the block through its Liberty models.
 - The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
@@ -139,7 +139,7 @@ cycle outside.
      - 4.0 ns
      - 4.0 ns
 
-The models against the block's own timing of the same ports (``make views-arcs`` on run a3, whose views are the committed
+The models against the block's own timing of the same ports (``make views-arcs`` on run r19, whose views are the committed
 ones). Times are in ps from the clock edge at ``core_clk``, outputs at the SDC's 4 fF load. The block's columns are
 OpenSTA on the routed database with the view's SPEF, one corner a session: with the view SDC as it is, without its driving
 cells, and without driving cells and derates. The arcs count from the clock edge, so the models of both grades are equal,
@@ -160,138 +160,138 @@ and so are the block's columns with either grade's SDC.
    * - SS
      - ``post_data[0]``
      - setup
-     - -62.5
-     - -62.5
+     - -57.4
+     - -57.4
      - -58.8
-     - -38.2
-     - -62.5
+     - -33.6
+     - -57.4
    * - SS
      - ``post_data[0]``
      - hold
-     - 129.3
-     - 129.3
-     - 176.4
-     - 151.7
-     - 129.3
+     - 110.4
+     - 110.4
+     - 162.7
+     - 132.9
+     - 110.4
    * - SS
      - ``res_ready``
      - setup
-     - -27.0
-     - -27.0
-     - -22.9
-     - -1.8
-     - -27.0
+     - -13.6
+     - -13.6
+     - -16.1
+     - 9.6
+     - -13.6
    * - SS
      - ``res_ready``
      - hold
-     - 139.1
-     - 139.1
-     - 185.4
-     - 160.4
-     - 139.1
+     - 132.4
+     - 132.4
+     - 182.7
+     - 152.8
+     - 132.4
    * - SS
      - ``res_data[0]``
      - clock-to-output max
-     - 405.3
-     - 405.3
-     - 448.5
-     - 419.6
-     - 399.6
+     - 408.8
+     - 408.8
+     - 457.3
+     - 423.3
+     - 403.2
    * - SS
      - ``res_data[0]``
      - clock-to-output min
-     - 404.9
-     - 404.9
-     - 389.6
-     - 363.9
-     - 383.1
+     - 408.4
+     - 408.4
+     - 397.0
+     - 366.6
+     - 385.9
    * - SS
      - ``post_ready[0]``
      - clock-to-output max
-     - 584.4
-     - 584.4
-     - 636.1
-     - 607.1
-     - 578.2
+     - 555.2
+     - 555.2
+     - 610.5
+     - 576.5
+     - 549.0
    * - SS
      - ``post_ready[0]``
      - clock-to-output min
-     - 577.4
-     - 577.4
-     - 440.1
-     - 414.4
-     - 436.2
+     - 553.3
+     - 553.3
+     - 428.2
+     - 397.8
+     - 418.8
    * - FF
      - ``post_data[0]``
      - setup
-     - -68.1
-     - -68.1
-     - -60.2
-     - -53.7
-     - -68.1
+     - -58.3
+     - -58.3
+     - -53.1
+     - -44.3
+     - -58.3
    * - FF
      - ``post_data[0]``
      - hold
-     - 100.9
-     - 100.9
-     - 123.0
-     - 114.9
-     - 100.9
+     - 89.6
+     - 89.6
+     - 113.8
+     - 103.5
+     - 89.6
    * - FF
      - ``res_ready``
      - setup
-     - -32.2
-     - -32.2
-     - -24.7
-     - -17.7
-     - -32.2
+     - -24.8
+     - -24.8
+     - -19.7
+     - -10.7
+     - -24.8
    * - FF
      - ``res_ready``
      - hold
-     - 97.1
-     - 97.1
-     - 118.1
-     - 109.9
-     - 97.1
+     - 100.3
+     - 100.3
+     - 122.9
+     - 112.5
+     - 100.3
    * - FF
      - ``res_data[0]``
      - clock-to-output max
-     - 238.8
-     - 238.8
-     - 258.0
-     - 247.7
-     - 235.9
+     - 241.8
+     - 241.8
+     - 263.4
+     - 250.9
+     - 239.0
    * - FF
      - ``res_data[0]``
      - clock-to-output min
-     - 238.6
-     - 238.6
-     - 225.2
-     - 216.2
-     - 227.5
+     - 241.6
+     - 241.6
+     - 230.2
+     - 219.1
+     - 230.7
    * - FF
      - ``post_ready[0]``
      - clock-to-output max
-     - 350.6
-     - 350.6
-     - 375.4
-     - 365.1
-     - 347.7
+     - 342.2
+     - 342.2
+     - 368.8
+     - 356.3
+     - 339.3
    * - FF
      - ``post_ready[0]``
      - clock-to-output min
-     - 347.9
-     - 347.9
-     - 258.4
-     - 249.3
-     - 262.4
+     - 336.7
+     - 336.7
+     - 249.4
+     - 238.3
+     - 250.8
 
 Test
 ----
 
 - Eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 is clocked by ``apb_clk``, the others by ``core_clk``.
-  Each stage inverts, since the scan flop has only an inverted output. The seven ``core_clk`` chains hold 1,088 flops each and
-  the ``apb_clk`` chain 81 (run r04).
+  Each stage inverts, since the scan flop has only an inverted output. The seven ``core_clk`` chains hold 1,102 or 1,103 flops each
+  and the ``apb_clk`` chain 81, 7,798 in all (run r19).
 - Shift mode: ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns. ``test_mode`` opens every clock gate.
 - Both resets must be inactive while shifting.
 

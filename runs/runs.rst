@@ -280,3 +280,16 @@ Runs
      - 63,887
      - +285.6 (833 ps)
      - ``r18_release.rst``
+   * - r19
+     - e9c89a5 and e2e8fac built, 2baa8ed signed
+     - clean checkout, ECO after the routed hold step, both grades SIGNOFF PASS with ``--record``, release runs, every
+       own check passed
+     - +10.6 at 833 ps, +118.6 at 941 ps
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,364.6
+     - 63,944
+     - +284.0 (833 ps)
+     - ``r19_release.rst``
