@@ -137,10 +137,9 @@ report_stage cts_tree
 # Setup is repaired at the slow corner and hold at the fast one. The hold margin covers the difference between
 # estimated and extracted parasitics and the SLVT swaps of the routed ECO.
 repair_timing -setup -repair_tns 100 -verbose
-# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they
-# are repaired with 10 ps and only the functional paths with the full margin. At 20 ps for all paths, 4,777 of the
-# 9,353 hold buffers after the tree drove an SI pin directly (run a0).
-repair_timing -hold -hold_margin 10 -verbose
+# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they are
+# repaired first with their own margin, and the functional paths then with theirs while the SI pins are left out.
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -verbose
 set_false_path -hold -to [get_pins */SI]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 unset_path_exceptions -hold -to [get_pins */SI]
@@ -151,5 +150,21 @@ global_connect
 estimate_parasitics -placement
 require_clean_setup
 report_stage cts
+
+# SPARE FLOPS
+# The spare flops are sinks of the tree now, and do-not-touch from here on like the rest of their group
+# (flow/spares.py), which the tree builder would have refused.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_\d+_dff\d+$} [$inst getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} {
+      error "spare flop [$inst getName] is not on the clock tree"
+    }
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops on the tree, now do-not-touch: $spare_flops"
 
 write_db $::env(STAGE_DB)

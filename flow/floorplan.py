@@ -60,18 +60,45 @@ design.evalTclString(f"source {os.environ['FLOW_HOME']}/platforms/asap7/openRoad
 
 # KEEP-OUT
 # The top reserves a quarter of the block's width and a third of its height for its monitor, centred 30% in from the
-# west edge at mid-height. The top sees only the die, so the box is taken from the die and widened to the next site
-# and row edges, which keeps every row, cell and wire of the block out of the reserved area.
+# west edge at mid-height. The top sees only the die, so the box is taken from the die and widened to site and row
+# edges, which keeps every row, cell and wire of the block out of the reserved area.
 reserved = (
     die[0] + 0.3 * die[2] - die[2] / 8,
     die[1] + die[3] / 2 - die[3] / 6,
     die[0] + 0.3 * die[2] + die[2] / 8,
     die[1] + die[3] / 2 + die[3] / 6,
 )
+
+# The west and east edges go on out, a site at a time, until the nearest M3 track outside on which a wire fits lies
+# far enough away for a via's M2 landing. M3 tracks lie at 9 nm plus multiples of 36 nm; an 18 nm wire needs 27 nm
+# from its centre to the blockage, and a via on it lands on M2 14 nm either side of the centre, which needs 32 nm. At
+# 27 nm (the west edge at 31.212 um in 1.1) the router put such a via, and left an M2 spacing fault (run r19).
+M3_TRACK_OFFSET_NM, M3_TRACK_PITCH_NM = 9, 36
+WIRE_CLEARANCE_NM, VIA_CLEARANCE_NM = 27, 32
+
+
+def track_clearance_nm(edge, outward):
+    """Distance from an edge (um) to the nearest M3 track outside it that a wire can use."""
+    edge_nm = int(round(edge * 1000))
+    phase = (edge_nm - M3_TRACK_OFFSET_NM) % M3_TRACK_PITCH_NM
+    nearest = phase if outward < 0 else (M3_TRACK_PITCH_NM - phase) % M3_TRACK_PITCH_NM
+    while nearest < WIRE_CLEARANCE_NM:
+        nearest += M3_TRACK_PITCH_NM
+    return nearest
+
+
+def keepout_edge(value, origin, step, outward):
+    sites = (math.floor if outward < 0 else math.ceil)(round((value - origin) / step, 6))
+    edge = origin + sites * step
+    while track_clearance_nm(edge, outward) < VIA_CLEARANCE_NM:
+        edge += outward * step
+    return edge
+
+
 keepout = (
-    core[0] + math.floor(round((reserved[0] - core[0]) / site_width, 6)) * site_width,
+    keepout_edge(reserved[0], core[0], site_width, -1),
     core[1] + math.floor(round((reserved[1] - core[1]) / row_height, 6)) * row_height,
-    core[0] + math.ceil(round((reserved[2] - core[0]) / site_width, 6)) * site_width,
+    keepout_edge(reserved[2], core[0], site_width, +1),
     core[1] + math.ceil(round((reserved[3] - core[1]) / row_height, 6)) * row_height,
 )
 box = [to_dbu(value) for value in keepout]

@@ -114,6 +114,8 @@ $(FLOW_OUT)/pdn.odb: $(STAMPS)/pdn
 pdn: $(FLOW_OUT)/pdn.odb
 
 # PLACEMENT
+# Tie repair and buffer removal come first, then the spare groups (flow/spares.py), then global placement, so that
+# neither step sees the spares.
 # Repair never picks SLVT. After it, the worst core_clk paths get SLVT up to VT_SLVT_CAP percent of the cells, which
 # leaves room under the 32% limit for the later stages and the routed ECO. On the first 833 ps placement, margins of
 # 0, 10, 20 and 40 ps took the share to 1.7, 2.1, 2.6 and 3.6%, and each left only the res_ready paths, which are
@@ -123,11 +125,14 @@ VT_SETUP_MARGIN ?= 20
 VT_SLVT_CAP ?= 24
 
 $(STAMPS)/place: FORCE | $(FLOW_OUT)/pdn.odb
-	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/vt_assign.tcl flow/report_place.tcl \
+	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_tie.tcl flow/spares.py flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/vt_assign.tcl flow/report_place.tcl \
   flow/vt_share.py flow/unit_map.py flow/picture.py $(SETUP_FILES),PLACE_DENSITY=$(PLACE_DENSITY) SORT_DEPTH=$(SORT_DEPTH) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLVT_CAP=$(VT_SLVT_CAP))
 
 $(FLOW_OUT)/place.odb: $(STAMPS)/place
-	$(call run,place_global,env PREVIOUS_DB=$(FLOW_OUT)/pdn.odb STAGE_DB=$(FLOW_BUILD)/5_global.odb CORNERS=ss $(OPENROAD) flow/place_global.tcl)
+	$(call run,place_tie,env PREVIOUS_DB=$(FLOW_OUT)/pdn.odb STAGE_DB=$(FLOW_BUILD)/5_tie.odb CORNERS=ss $(OPENROAD) flow/place_tie.tcl)
+	$(call run,place_spares,$(OPENROAD_PYTHON) flow/spares.py $(FLOW_BUILD)/5_tie.odb $(FLOW_BUILD)/5_spares.odb $(FLOW_BUILD)/reports/spares.txt)
+	@head -1 $(FLOW_BUILD)/reports/spares.txt
+	$(call run,place_global,env PREVIOUS_DB=$(FLOW_BUILD)/5_spares.odb STAGE_DB=$(FLOW_BUILD)/5_global.odb CORNERS=ss $(OPENROAD) flow/place_global.tcl)
 	$(call run,place_scan,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/5_global.odb $(FLOW_BUILD)/5_scan.odb $(FLOW_BUILD)/reports/scan_chains.txt)
 	$(call run,place_opt,env PREVIOUS_DB=$(FLOW_BUILD)/5_scan.odb STAGE_DB=$(FLOW_BUILD)/5_place.odb CORNERS=ss $(OPENROAD) flow/place_opt.tcl)
 	$(call no_unmatched,place_opt)
@@ -149,17 +154,20 @@ place: $(FLOW_OUT)/place.odb
 # CLOCK TREE
 # Setup is repaired at SS and hold at FF in one session. The clock report reads one corner a session. The balance
 # aims the port registers at BALANCE_TARGET_PS after the register mean and within 25 ps of the mean: it lifts a branch
-# above one later than BALANCE_LATE_PS and delays a leaf ahead by more than BALANCE_EARLY_PS. Hold is repaired with
-# HOLD_MARGIN_PS here and at global route.
+# above one later than BALANCE_LATE_PS and delays a leaf ahead by more than BALANCE_EARLY_PS. Hold is repaired after
+# the tree and at global route with HOLD_MARGIN_PS on functional paths and SCAN_HOLD_MARGIN_PS on scan shift paths.
+# Routing took up to 6.6 ps of hold from global route in r19 (+10.0 to +3.4 ps at FF), and 1,472 shift and 23
+# functional endpoints of the 1.1 block lay below 15 ps at FF, so most of the 10 ps aim at FF is taken here.
 SRAM_WRITE_LEVELS ?= 0
 BALANCE_TARGET_PS ?= 10
 BALANCE_LATE_PS ?= 15
 BALANCE_EARLY_PS ?= 15
-HOLD_MARGIN_PS ?= 20
-export SRAM_WRITE_LEVELS BALANCE_TARGET_PS BALANCE_LATE_PS BALANCE_EARLY_PS HOLD_MARGIN_PS
+HOLD_MARGIN_PS ?= 25
+SCAN_HOLD_MARGIN_PS ?= 18
+export SRAM_WRITE_LEVELS BALANCE_TARGET_PS BALANCE_LATE_PS BALANCE_EARLY_PS HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS
 
 $(STAMPS)/cts: FORCE | $(FLOW_OUT)/place.odb
-	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS))
+	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
@@ -176,7 +184,7 @@ cts: $(FLOW_OUT)/cts.odb
 # GLOBAL ROUTE
 # Global routing fails on any overflow.
 $(STAMPS)/grt: FORCE | $(FLOW_OUT)/cts.odb
-	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS))
+	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/grt.odb: $(STAMPS)/grt
 	$(call run,grt,env PREVIOUS_DB=$(FLOW_OUT)/cts.odb STAGE_DB=$(FLOW_BUILD)/7_grt.odb GUIDE_FILE=$(FLOW_BUILD)/7_grt.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/grt.tcl)
@@ -191,7 +199,8 @@ $(FLOW_OUT)/grt.odb: $(STAMPS)/grt
 grt: $(FLOW_OUT)/grt.odb
 
 # DETAILED ROUTE
-# The router runs on eight threads whatever NUM_THREADS says, so that its run time stays comparable.
+# The router runs on eight threads whatever NUM_THREADS says, so that its run time stays comparable. The stage stops on
+# any router violation, after writing its database for a look.
 ROUTE_THREADS := 8
 
 $(STAMPS)/route: FORCE | $(FLOW_OUT)/grt.odb
@@ -214,11 +223,12 @@ route: $(FLOW_OUT)/route.odb
 # ECO
 # Cells on the paths that miss setup at SS by less than the margin swap to their SLVT twins in place on the routed
 # block. The twins share footprint and pin shapes, so no net is routed again and the routed extraction still holds.
-# Shift mode is then timed on the swapped block at both corners.
+# A swap may not take hold at FF below the routed hold step's margin. Shift mode is then timed on the swapped block
+# at both corners.
 ECO_SETUP_MARGIN ?= 10
 
 $(STAMPS)/eco: FORCE | $(FLOW_OUT)/route.odb
-	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	$(call stamp,$(FLOW_OUT)/route.odb $(FLOW_BUILD)/8_route.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(HOLD_MARGIN))
 
 # One ECO pass: $(1) the stage name, $(2) the block it starts from, $(3) that block's parasitics, $(4) the database it
 # writes, $(5) further settings. The swaps are timed in shift mode after them, and the SLVT share is counted.
@@ -236,24 +246,26 @@ define eco_pass
 endef
 
 $(FLOW_OUT)/eco.odb: $(STAMPS)/eco
-	$(call eco_pass,eco,$(FLOW_OUT)/route.odb,$(FLOW_BUILD)/8_route.spef,$(FLOW_BUILD)/9_eco.odb,)
+	$(call eco_pass,eco,$(FLOW_OUT)/route.odb,$(FLOW_BUILD)/8_route.spef,$(FLOW_BUILD)/9_eco.odb,ECO_HOLD_FLOOR=$(HOLD_MARGIN))
 
 eco: $(FLOW_OUT)/eco.odb
 
 # ROUTED HOLD
 # Endpoints below the hold margin at FF that have setup to spare at SS get an LVT delay cell at the pin, sized so that
-# setup stays at the floor or above. Only the new cells are legalized, the whole block is detail-routed again on its
-# guides and extracted anew. With no endpoint below the margin the ECO block and its parasitics pass through as they
-# are. The margin covers the 4 to 6 ps by which flat timing at a top read hold inside a block worse than the block
-# alone, and the floor keeps the ECO's setup margin.
-HOLD_MARGIN ?= 6
+# setup stays at the floor or above. Only the new cells are legalized, and only the touched nets are routed again
+# (flow/eco_route.tcl) and the block extracted anew. With no endpoint below the margin the ECO block and its
+# parasitics pass through as they are; with more than HOLD_MAX_ENDPOINTS the step stops, since hold belongs before
+# routing. The margin covers the 4 to 6 ps by which flat timing at a top read hold inside a block worse than the block
+# alone, with the 10 ps aim and a picosecond to spare; the floor keeps the ECO's setup margin.
+HOLD_MARGIN ?= 11
+HOLD_MAX_ENDPOINTS ?= 200
 HOLD_SETUP_FLOOR ?= $(ECO_SETUP_MARGIN)
 
 $(STAMPS)/hold: FORCE | $(FLOW_OUT)/eco.odb
-	$(call stamp,$(FLOW_OUT)/eco.odb $(FLOW_BUILD)/8_route.spef flow/hold.tcl flow/vt_share.py $(SETUP_FILES),HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR))
+	$(call stamp,$(FLOW_OUT)/eco.odb $(FLOW_BUILD)/8_route.spef flow/hold.tcl flow/eco_route.tcl flow/vt_share.py $(SETUP_FILES),HOLD_MARGIN=$(HOLD_MARGIN) HOLD_MAX_ENDPOINTS=$(HOLD_MAX_ENDPOINTS) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR))
 
 $(FLOW_OUT)/hold.odb: $(STAMPS)/hold
-	$(call run,hold,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/eco.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR) STAGE_DB=$(FLOW_BUILD)/9_hold.odb STAGE_SPEF=$(FLOW_BUILD)/9_hold.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/hold.tcl)
+	$(call run,hold,env NUM_THREADS=$(ROUTE_THREADS) PREVIOUS_DB=$(FLOW_OUT)/eco.odb ROUTE_SPEF=$(FLOW_BUILD)/8_route.spef HOLD_MARGIN=$(HOLD_MARGIN) HOLD_MAX_ENDPOINTS=$(HOLD_MAX_ENDPOINTS) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR) STAGE_DB=$(FLOW_BUILD)/9_hold.odb STAGE_SPEF=$(FLOW_BUILD)/9_hold.spef REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/hold.tcl)
 	$(call no_unmatched,hold)
 	$(call run,hold_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/9_hold.odb)
 	@grep -E "^HOLD:" $(LOGS)/hold.log
@@ -265,9 +277,9 @@ $(FLOW_OUT)/hold.odb: $(STAMPS)/hold
 hold: $(FLOW_OUT)/hold.odb
 
 # ECO AFTER THE HOLD STEP
-# The routed hold step routes the whole block again, which moves setup at SS by several picoseconds either way (from
-# +12.9 to -3.3 ps in r19). The same in-place SLVT swaps then run on the hold block with its new extraction, and a swap
-# may not take hold at FF below the hold step's margin. With setup at the margin or above nothing is swapped and the
+# The routed hold step's new cells and wires move setup at SS (its full reroute in r19 took it from +12.9 to -3.3 ps).
+# The same in-place SLVT swaps then run on the hold block with its new extraction, and a swap may not take hold at FF
+# below the hold step's margin. With setup at the margin or above nothing is swapped and the
 # hold block passes through.
 $(STAMPS)/hold_eco: FORCE | $(FLOW_OUT)/hold.odb
 	$(call stamp,$(FLOW_OUT)/hold.odb $(FLOW_BUILD)/9_hold.spef flow/eco.tcl flow/eco_shift.tcl flow/vt_share.py constraints/tkm_shift.sdc $(SETUP_FILES),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(HOLD_MARGIN))

@@ -15,10 +15,9 @@ global_route -start_incremental
 # west column), so slew is repaired with 20% to spare.
 repair_design -slew_margin 20 -verbose
 repair_timing -setup -repair_tns 100 -verbose
-# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they
-# are repaired with 10 ps and only the functional paths with the full margin. At 20 ps for all paths, 4,777 of the
-# 9,353 hold buffers after the tree drove an SI pin directly (run a0).
-repair_timing -hold -hold_margin 10 -verbose
+# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they are
+# repaired first with their own margin, and the functional paths then with theirs while the SI pins are left out.
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -verbose
 set_false_path -hold -to [get_pins */SI]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 unset_path_exceptions -hold -to [get_pins */SI]

@@ -77,6 +77,14 @@ foreach name $candidates {
 puts [format "HOLD: %d endpoints below %.1f ps at %s, %d to repair, skipped %d ports, %d on clock nets, %d without setup above %.1f ps at %s" \
   [dict size $misses] $hold_margin $fast [llength $endpoints] [dict get $skipped port] [dict get $skipped clock] [dict get $skipped setup] $setup_floor $slow]
 
+# TOO MANY TO REPAIR
+# Hold is taken before routing. The routed step is for the few endpoints that routing leaves, and stops when it
+# finds more than HOLD_MAX_ENDPOINTS, since so many cells would need the whole block routed again.
+if {[llength $endpoints] > $::env(HOLD_MAX_ENDPOINTS)} {
+  error [format "HOLD: %d endpoints to repair, more than %d; take more hold margin before routing" \
+    [llength $endpoints] $::env(HOLD_MAX_ENDPOINTS)]
+}
+
 # NOTHING TO REPAIR
 # The input database and parasitics are copied through unchanged, so that no reroute is made for nothing.
 if {[llength $endpoints] == 0} {
@@ -231,28 +239,12 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-# Every remaining wire is destroyed as well and the whole block is routed again on its guides. An incremental
-# detailed route stopped with DRT-1231 on pins of nets that were never touched. The router raises it where a kept
-# wire ends on a pin inside a routing window that holds none of the pin's recomputed access points.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# Only the touched nets are routed again, and the rest keep their wires (flow/eco_route.tcl). A full reroute took
+# setup at SS from +12.9 to -3.3 ps in r19, so the step stops rather than route the whole block.
+source flow/eco_route.tcl
 set drc_report $::env(REPORT_DIR)/hold_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+lassign [eco_detailed_route $drc_report $::env(REPORT_DIR)/hold_route] route_attempts violations
 check_antennas -report_file $::env(REPORT_DIR)/hold_antenna.rpt
-
-# The router writes its report even when clean, so a missing file means it never finished.
-if {![file exists $drc_report]} {
-  error "detailed_route left no report in $drc_report"
-}
-set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
 
 write_db $::env(STAGE_DB)
 
@@ -269,11 +261,11 @@ foreach corner [split $::env(CORNERS)] {
 report_stage hold
 
 set misses_after [hold_misses $fast $hold_margin]
-set summary [format "HOLD: %d endpoints below %.1f ps at %s before, %d after, %d cells inserted (%s), %d removed again, hold WNS %.1f -> %.1f ps at %s, setup WNS %.1f -> %.1f ps at %s, %d router violations, run time %d s" \
+set summary [format "HOLD: %d endpoints below %.1f ps at %s before, %d after, %d cells inserted (%s), %d removed again, hold WNS %.1f -> %.1f ps at %s, setup WNS %.1f -> %.1f ps at %s, %d router violations after %d route attempts, run time %d s" \
   [dict size $misses] $hold_margin $fast [dict size $misses_after] [dict size $inserted] \
   [join [lmap {master count} $cell_counts {string cat [regsub {_ASAP7_75t_L$} $master ""] " " $count}] ", "] $removed \
   $hold_wns_before [worst_slack_ps $fast min] $fast $setup_wns_before [worst_slack_ps $slow max] $slow $violations \
-  [expr {[clock seconds] - $start_time}]]
+  $route_attempts [expr {[clock seconds] - $start_time}]]
 puts $summary
 set summary_file [open $::env(REPORT_DIR)/hold_summary.txt a]
 puts $summary_file $summary

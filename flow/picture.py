@@ -10,7 +10,7 @@ width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 colours = {
     "die": 0x404040, "keepout": 0x808080, "macro": 0xc8e6a0, "other": 0x9a9a9a,
     "u_ingress": 0x1f77b4, "u_aligner": 0x17becf, "u_mul": 0x2ca02c, "u_xbar": 0xbcbd22, "g_bank": 0xff7f0e,
-    "u_prune": 0xd62728, "u_cand_queue": 0xe377c2, "u_sorter": 0x9467bd, "u_regs": 0x8c564b,
+    "u_prune": 0xd62728, "u_cand_queue": 0xe377c2, "u_sorter": 0x9467bd, "u_regs": 0x8c564b, "spare": 0xffffff,
 }
 
 layout = db.Layout()

@@ -1,13 +1,8 @@
 source flow/setup.tcl
 load_stage $::env(PREVIOUS_DB)
 
-# TIE CELLS
-repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
-
 # GLOBAL PLACEMENT
-# Synthesis buffers go first, so that the timing-driven placer sizes and buffers from the real wire lengths.
-remove_buffers
+# The spare groups are fixed, so the placer works round them.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 global_connect
 estimate_parasitics -placement

@@ -9,7 +9,8 @@ odb.read_db(database, source)
 block = database.getChip().getBlock()
 
 # GROUPS
-# Each cell goes with the unit whose instance path starts its name. Macros, the keep-out and the die get their own.
+# Each cell goes with the unit whose instance path starts its name. Macros, spare cells, the keep-out and the die get
+# their own.
 units = ["u_ingress", "u_aligner", "u_mul", "u_xbar", "g_bank", "u_prune", "u_cand_queue", "u_sorter", "u_regs"]
 with open(target, "w") as out:
     die = block.getDieArea()
@@ -22,6 +23,11 @@ with open(target, "w") as out:
         if master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
             continue
         name = inst.getName().replace("\\", "")
-        group = "macro" if master.isBlock() else next((unit for unit in units if name.startswith(unit)), "other")
+        if master.isBlock():
+            group = "macro"
+        elif name.startswith("spare_"):
+            group = "spare"
+        else:
+            group = next((unit for unit in units if name.startswith(unit)), "other")
         box = inst.getBBox()
         out.write(f"{group} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")

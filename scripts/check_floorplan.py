@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 
@@ -55,21 +56,43 @@ height = core[3] - core[1]
 print(f"INFO utilization after placement {utilization(block):.2f}%")
 
 # KEEP-OUT
-# The reserved box comes from the die, as the top sees it. The blockage must cover it and reach no further than the
-# next site and row edges.
+# The reserved box comes from the die, as the top sees it. The blockage must cover it and end on the next row edges
+# at south and north. At west and east it ends on the first site edge at or beyond the reserved box from which the
+# nearest M3 track outside that takes a wire (27 nm or more from the edge) lies at least 32 nm away, so that a via on
+# that track lands on M2 clear of the blockage. M3 tracks lie at 9 nm plus multiples of 36 nm.
 die_width = die[2] - die[0]
 die_height = die[3] - die[1]
 reserved = (die[0] + 0.3 * die_width - die_width / 8, die[1] + die_height / 2 - die_height / 6,
             die[0] + 0.3 * die_width + die_width / 8, die[1] + die_height / 2 + die_height / 6)
 site = 0.054 * dbu
 row = 0.27 * dbu
+
+
+def usable_track_nm(edge, outward):
+    """Distance in nm from an edge (database units) to the nearest M3 track outside it that a wire can use."""
+    distances = [abs(track - edge) * 1000 / dbu for track in
+                 (round((9 + 36 * k) * dbu / 1000) for k in range(int(edge * 1000 / dbu) // 36 - 3,
+                                                                   int(edge * 1000 / dbu) // 36 + 4))
+                 if (track - edge) * outward > 0]
+    return min(d for d in distances if d >= 27 - 1e-6)
+
+
+def expected_edge(value, outward):
+    edge = core[0] + (math.floor if outward < 0 else math.ceil)(round((value - core[0]) / site, 6)) * site
+    while usable_track_nm(edge, outward) < 32 - 1e-6:
+        edge += outward * site
+    return round(edge)
+
+
 blockages = [box_of(b.getBBox()) for b in block.getBlockages()]
+expected = (expected_edge(reserved[0], -1), core[1] + math.floor(round((reserved[1] - core[1]) / row, 6)) * row,
+            expected_edge(reserved[2], +1), core[1] + math.ceil(round((reserved[3] - core[1]) / row, 6)) * row)
 covers = len(blockages) == 1 and all(blockages[0][i] <= reserved[i] for i in (0, 1)) and \
     all(blockages[0][i] >= reserved[i] for i in (2, 3))
-tight = len(blockages) == 1 and reserved[0] - blockages[0][0] < site and blockages[0][2] - reserved[2] < site and \
-    reserved[1] - blockages[0][1] < row and blockages[0][3] - reserved[3] < row
+tight = len(blockages) == 1 and all(abs(blockages[0][i] - expected[i]) < 1 for i in range(4))
 check("keep-out placement blockage", covers and tight,
-      f"{[tuple(round(v / dbu, 3) for v in b) for b in blockages]}, reserved {tuple(round(v / dbu, 3) for v in reserved)}")
+      f"{[tuple(round(v / dbu, 3) for v in b) for b in blockages]}, reserved {tuple(round(v / dbu, 3) for v in reserved)}, "
+      f"expected {tuple(round(v / dbu, 3) for v in expected)}")
 obstructed = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
               if blockages and box_of(o.getBBox()) == blockages[0]}
 layers = {f"M{index}" for index in range(1, 8)}

@@ -1,0 +1,73 @@
+# INCREMENTAL DETAILED ROUTE
+# Shared by the routed hold step (flow/hold.tcl) and the metal-only ECO (flow/eco_metal.tcl). The caller has destroyed
+# the wires of the nets that it touched and run global_route -end_incremental, so the router routes those nets and
+# keeps every other wire. The router can stop with DRT-1231 (a pin without an access point) or DRT-0073 on a net that
+# was never touched, where a kept wire ends on a pin whose access points moved. The wires of those nets are destroyed
+# as well and the route runs again, up to ECO_ROUTE_ATTEMPTS times in all. The whole block is never routed again:
+# after the last attempt, or when a failure names no pin, the step stops with an error.
+#
+# Returns the router's violation count from drc_report; the caller decides whether any is allowed.
+
+proc eco_pin_nets {text} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set names {}
+  foreach {match name} [regexp -all -inline {Pin (\S+) does not have (?:an? )?access point} $text] {
+    lappend names $name
+  }
+  foreach {match name} [regexp -all -inline {No access point for (\S+?)\.?\s} $text] {
+    lappend names $name
+  }
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco route: the router named pin $name, which is not in the block"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+proc eco_detailed_route {drc_report log_prefix} {
+  set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log ${log_prefix}_$attempt.log
+    file delete $drc_report $log
+    if {![catch {tee -file $log {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+      break
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set nets [eco_pin_nets $text]
+    puts [format "ECO ROUTE: attempt %d stopped (%s), %d nets named by the router" $attempt $message [dict size $nets]]
+    if {[dict size $nets] == 0} {
+      error "eco route: the router stopped ($message) without naming a pin; the block is not routed again"
+    }
+    if {$attempt == $attempts} {
+      error "eco route: the router still stops after $attempts attempts; the block is not routed again"
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO ROUTE: wires of $name destroyed"
+    }
+  }
+  # The router writes its report even when clean, so a missing file means it never finished.
+  if {![file exists $drc_report]} {
+    error "eco route: detailed_route left no report in $drc_report"
+  }
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts [format "ECO ROUTE: %d attempts, %d router violations" $attempt $violations]
+  return [list $attempt $violations]
+}
