@@ -1,12 +1,8 @@
 # INCREMENTAL DETAILED ROUTE
-# Shared by the routed hold step (flow/hold.tcl) and the metal-only ECO (flow/eco_metal.tcl). The caller has destroyed
-# the wires of the nets that it touched and run global_route -end_incremental, so the router routes those nets and
-# keeps every other wire. The router can stop with DRT-1231 (a pin without an access point) or DRT-0073 on a net that
-# was never touched, where a kept wire ends on a pin whose access points moved. The wires of those nets are destroyed
-# as well and the route runs again, up to ECO_ROUTE_ATTEMPTS times in all. The whole block is never routed again:
-# after the last attempt, or when a failure names no pin, the step stops with an error.
-#
-# Returns the router's violation count from drc_report; the caller decides whether any is allowed.
+# The caller destroys the wires of the nets that it touched and ends the incremental global route, so the router routes
+# those nets and keeps every other wire. The router can stop with DRT-1231 or DRT-0073 (a pin without an access point)
+# on a net that was never touched, where a kept wire ends on a pin whose access points moved. Those nets lose their
+# wires too and the route runs again, up to ECO_ROUTE_ATTEMPTS times. The whole block is never routed again.
 
 proc eco_pin_nets {text} {
   set block [ord::get_db_block]
@@ -19,6 +15,18 @@ proc eco_pin_nets {text} {
     lappend names $name
   }
   foreach name $names {
+    # The router names a block pin as PIN/<name>.
+    if {[regexp {^PIN/(.+)$} $name match port]} {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        error "eco route: the router named port $port, which is not in the block"
+      }
+      set net [$bterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+      continue
+    }
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
       set iterm [$block findITerm [string map {\\ ""} $name]]
@@ -42,10 +50,11 @@ proc eco_detailed_route {drc_report log_prefix} {
     if {![catch {tee -file $log {detailed_route -output_drc $drc_report -verbose 1}} message]} {
       break
     }
+    # An error raised outside the logger never reaches the log that tee writes, so its message is searched as well.
     set handle [open $log]
     set text [read $handle]
     close $handle
-    set nets [eco_pin_nets $text]
+    set nets [eco_pin_nets "$text\n$message\n"]
     puts [format "ECO ROUTE: attempt %d stopped (%s), %d nets named by the router" $attempt $message [dict size $nets]]
     if {[dict size $nets] == 0} {
       error "eco route: the router stopped ($message) without naming a pin; the block is not routed again"

@@ -1,15 +1,3 @@
-"""Spare cell groups for metal-only ECOs (specification, section Spare cells).
-
-Run in the placement stage after tie-fanout repair and buffer removal, before global placement:
-
-    openroad -python -exit flow/spares.py IN.odb OUT.odb REPORT.txt
-
-A group of 14 cells stands at each point of a grid of about 15 um over the standard-cell area: two inverters, two
-NAND2, two NOR2, one AOI22, one OAI22, one XOR2, one BUFx4, two DFFHQNx1, one tie-low and one tie-high cell, all
-LVT. The tie nets feed every spare input of the group, the flops' clock pins join the core_clk net and their outputs
-stay open. Groups are placed on two rows, fixed (FIRM), and marked do-not-touch with their tie nets; the flops are marked
-after the clock tree, since the tree builder cannot connect a do-not-touch flop (flow/cts.tcl).
-"""
 import sys
 
 import odb
@@ -28,7 +16,7 @@ dbu = block.getDbUnitsPerMicron()
 GRID_PITCH = 15.0
 MACRO_CLEARANCE = 4.0
 KEEPOUT_CLEARANCE = 1.0
-SHIFT_LIMIT = 7.0
+SHIFT_LIMIT = 9.0
 CELL_GAP_SITES = 1
 # (kind, master, tie net of the inputs) by row of the group; the tie cells drive the nets.
 MIX = (

@@ -70,12 +70,14 @@ def load(path):
     return chip.getBlock()
 
 
-def utilization(block):
+def utilization(block, spares=True):
     dbu = block.getDbUnitsPerMicron()
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith(PHYSICAL) or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+            continue
+        if not spares and inst.getName().startswith("spare_"):
             continue
         used += master.getWidth() * master.getHeight()
     core = block.getCoreArea()
@@ -92,7 +94,26 @@ target("utilization_floorplan_pct", f"{floorplan_value:.2f}", f"{UTILIZATION_TAR
 block = load(arguments.database)
 value, keepout_area = utilization(block)
 target("utilization_pct", f"{value:.2f}", "report", None)
+target("utilization_without_spares_pct", f"{utilization(block, spares=False)[0]:.2f}", "report", None)
 target("keepout_area_um2", f"{keepout_area:.1f}", "report", None)
+
+# SPARE CELLS
+# The spares go in at placement, so the floorplan figure with spares adds their area to the floorplan's cells.
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+if not spares:
+    fail(f"{arguments.database} holds no spare cells")
+dbu = block.getDbUnitsPerMicron()
+spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares)
+logic = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+         and not inst.getMaster().getName().startswith(PHYSICAL) and inst.getMaster().getType() != "CORE_WELLTAP"]
+free_area = block.getCoreArea().dx() * block.getCoreArea().dy() - keepout_area * dbu * dbu
+target("spare_groups", len({inst.getName().rsplit("_", 1)[0] for inst in spares}), "report", None)
+target("spare_cells", len(spares), "report", None)
+target("spare_share_pct", f"{100.0 * len(spares) / len(logic):.2f}", "report", None)
+target("spare_area_um2", f"{spare_area / dbu / dbu:.1f}", "report", None)
+target("utilization_floorplan_with_spares_pct", f"{floorplan_value + 100.0 * spare_area / free_area:.2f}", "report", None)
+unplaced = [inst.getName() for inst in spares if inst.getPlacementStatus() != "FIRM" or not inst.isDoNotTouch()]
+target("spares_fixed_do_not_touch", f"{len(spares) - len(unplaced)}/{len(spares)}", "all", not unplaced)
 routed = any(net.getWire() is not None for net in block.getNets())
 clock_port = block.findBTerm("core_clk")
 if clock_port is None or clock_port.getNet() is None:
