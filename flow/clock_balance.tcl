@@ -66,6 +66,27 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {$kept == 0} break
 }
 
+# BRANCH BUFFERS LEFT WITHOUT LOADS
+# A branch buffer whose only load moved up a level drives nothing, and the router stops on its output pin (DRT-0222,
+# run r20). Such buffers go, and so do the buffers above them that are left without loads in turn.
+set dangling 0
+while 1 {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    puts "branch buffer [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  incr dangling $removed
+  if {$removed == 0} break
+}
+puts "port balance: $dangling branch buffers without loads removed"
+estimate_parasitics -placement
+
 # EARLY REGISTERS
 # Each pass puts one more buffer in front of the port registers of a leaf net that are more than the tolerance
 # ahead of the target. A buffer adds about 30 ps at SS. Other registers on the same leaf keep their arrival.
