@@ -33,7 +33,7 @@ ci-grade:
 ci-early: build/tkm/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/tkm/place.odb --out build/ci/early
 
-ci: ci-function ci-grade check-slice ci-flow ci-early
+ci: ci-function ci-grade check-slice check-xbar-mutant ci-flow ci-early
 
 # SIGN-OFF
 # Both grades are judged on the same build, side by side. The own checks run even when a signoff verdict fails, so that

@@ -349,7 +349,7 @@ views: $(FLOW_OUT)/final.gds flow/views_physical.tcl flow/views_timing.tcl flow/
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
 	@ls -l $(VIEW_DIR)
 
-.PHONY: check-abstract views-update views-arcs
+.PHONY: check-abstract views-update views-arcs check-spares
 
 check-abstract:
 	$(OPENROAD_PYTHON) scripts/check_abstract.py --tech $(TECH_LEF) $(VIEW_DIR)/tkm.lef
@@ -378,7 +378,13 @@ check-floorplan: $(FLOW_OUT)/place.odb
 	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_OUT)/floorplan.odb --placed $(FLOW_OUT)/place.odb)
 	@grep -E "^(PASS|FAIL)|passed|failed" $(LOGS)/check_floorplan.log
 
-ci-flow: check-floorplan
+# SPARE COVERAGE
+# Every placed logic cell must lie within 11 um of a spare group.
+check-spares: $(FLOW_OUT)/place.odb
+	$(call run,check_spares,$(OPENROAD_PYTHON) scripts/find_spares.py coverage $(FLOW_OUT)/place.odb --limit 11)
+	@grep -E "^(spare groups|worst|cells beyond|PASS|FAIL)" $(LOGS)/check_spares.log
+
+ci-flow: check-floorplan check-spares
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(FLOW_OUT)

@@ -5,7 +5,7 @@ CHECK_DATABASE ?= build/tkm/final.odb
 CHECK_FLOORPLAN ?= build/tkm/floorplan.odb
 CHECK_SYNTH ?= build/tkm/synth.v
 
-.PHONY: checks check-scan check-x check-targets check-slice
+.PHONY: checks check-scan check-x check-targets check-slice check-xbar-mutant
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan: final
@@ -29,4 +29,11 @@ check-slice:
 	build/checks/slice/slice_tb | tee build/checks/slice/slice_tb.log
 	grep -q "^BENCH PASS" build/checks/slice/slice_tb.log
 
-checks: check-scan check-x check-targets check-slice
+# CROSSBAR REQUEST REGISTER MUTANT
+# Loading bank 4's request registers in every cycle must prove equal at the crossbar and bank 4, and never loading
+# them must be found different.
+check-xbar-mutant:
+	python3 scripts/prove_xbar_mutant.py --work build/checks/xbar_mutant/high
+	python3 scripts/prove_xbar_mutant.py --mutant low --work build/checks/xbar_mutant/low; test $$? -eq 1
+
+checks: check-scan check-x check-targets check-slice check-xbar-mutant
