@@ -47,7 +47,8 @@ proc eco_detailed_route {drc_report log_prefix} {
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log ${log_prefix}_$attempt.log
     file delete $drc_report $log
-    if {![catch {tee -file $log {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+    # The command is built as a list, since tee runs it where drc_report is not defined.
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
       break
     }
     # An error raised outside the logger never reaches the log that tee writes, so its message is searched as well.
@@ -77,6 +78,17 @@ proc eco_detailed_route {drc_report log_prefix} {
   set handle [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
+
+  # The router's own last count must agree with its report.
+  set handle [open $log]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $handle]]
+  close $handle
+  if {[llength $counts] == 0} {
+    error "eco route: no violation count in $log"
+  }
+  if {[lindex $counts end] != $violations} {
+    error "eco route: the router counted [lindex $counts end] violations and its report holds $violations"
+  }
   puts [format "ECO ROUTE: %d attempts, %d router violations" $attempt $violations]
   return [list $attempt $violations]
 }
