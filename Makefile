@@ -9,6 +9,7 @@ GRADE_CONFIG := signoff/tkm_1200.toml
 all: place
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # FUNCTION

@@ -2,6 +2,12 @@ include = ["signoff/tkm.limits.toml", "signoff/tkm_common.toml", "signoff/tkm_po
 design = "design.json"
 patience = 4
 
+# LAYOUT
+[files]
+synth = "build/tkm/synth.v"
+odb = "build/tkm/final.odb"
+gds = "build/tkm/final.gds"
+
 # GRADE AND MODES
 # 1,062.5 MHz. The constraints take the core_clk period from CORE_PERIOD_PS in ps.
 [[mode]]

@@ -2,6 +2,12 @@ include = ["signoff/tkm_1200.limits.toml", "signoff/tkm_common.toml", "signoff/t
 design = "design_1200.json"
 patience = 4
 
+# LAYOUT
+[files]
+synth = "build/tkm/synth.v"
+odb = "build/tkm/final.odb"
+gds = "build/tkm/final.gds"
+
 # GRADE AND MODES
 # 1,200 MHz on the same layout as tkm. The constraints take the core_clk period from CORE_PERIOD_PS in ps.
 [[mode]]

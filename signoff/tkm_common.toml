@@ -1,8 +1,3 @@
-[files]
-synth = "build/tkm/synth.v"
-odb = "build/tkm/final.odb"
-gds = "build/tkm/final.gds"
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
