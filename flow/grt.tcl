@@ -15,6 +15,9 @@ global_route -start_incremental
 # west column), so slew is repaired with 20% to spare.
 repair_design -slew_margin 20 -verbose
 repair_timing -setup -repair_tns 100 -verbose
+# Timing repair can take out the buffers of a high-fanout net: in r21 it removed 13, the core reset's tree among them,
+# and left 26 reset pins at 0.40 ns against the 0.32 ns slew limit. Slew is repaired once more before hold.
+repair_design -slew_margin 20 -verbose
 # Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they are
 # repaired first with their own margin, and the functional paths then with theirs while the SI pins are left out.
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -verbose
