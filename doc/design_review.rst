@@ -200,3 +200,69 @@ at limits, mode changes and budgets, and the plan was changed for every finding 
        grade is the result stream slice, whose abort case that the bench does not reach has its own bench.
      - g01 (the chain at -93.0 ps on the released layout, closed by SLVT on its cells in a scratch session), a0, a1 and
        a2 (no failing endpoint on the chain after the tree), the 833 ps path report of the release run
+
+Release 1.2, ECO-ready base
+---------------------------
+
+The plan for release 1.2 adds spare cells to the base layers, more hold margin and a fix for the router fault at the
+keep-out's edge. Its findings E1 to E7 and how the flow meets them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - About 140 spare flops with the clock pin tied low are unclocked registers to OpenSTA. The flow's setup check stops
+       placement, and signoff's constraint check fails at both grades. A scan flop as a spare would be chained by the
+       stitching and the scan checks.
+     - Spare flops are ``DFFHQNx1`` without scan, clocked by ``core_clk`` as sinks of the tree, D tied low and QN open.
+       The stitching takes only ``SDFH`` flops.
+     - r21 and r22: 180 spare flops are sinks of the tree (``flow/cts.tcl`` stops on one that is not), ``check_setup`` clean in every stage, signoff ``structure``, ``equiv`` and ``constrained`` passed, scan shift through 7,798 chained flops
+   * - E2
+     - serious
+     - Spares placed before the tie-fanout repair get one tie cell per tied pin, and the buffer removal can take the
+       spare buffers.
+     - Groups go in after tie repair and buffer removal, just before global placement, fixed and do-not-touch with their
+       tie nets (``flow/place_tie.tcl``, ``flow/spares.py``, ``flow/place_global.tcl``).
+     - r21 and r22: tie repair inserted 136 low and 518 high tie cells as in r19, and the 90 groups bring 1,260 spares with their own 180 tie cells, every spare fixed and do-not-touch in the final block (``make check-targets``), 90 of 90 spare buffers free (``scripts/find_spares.py list``)
+   * - E3
+     - serious
+     - A routed hold aim of 12 ps means hundreds of endpoints on the 1.1 block. At that scale the incremental route
+       stopped on untouched nets, and the full reroute took setup at SS from +12.9 to -3.3 ps in r19.
+     - The aim is +10 ps at every corner, taken mostly before routing (25 ps functional and 18 ps shift margins after
+       the tree and at global route). The routed step repairs what is left at 11 ps, routes only the touched nets and
+       stops above 200 endpoints.
+     - r21 (global route +17.9 ps, detailed route +8.0 ps, 4 delay cells on SI pins to +11.7 ps, setup unchanged), r22 (detailed route +7.5 ps, 5 cells to +11.4 ps, signoff hold +11.4, +23.4 and +38.3 ps at FF, TT and SS in both modes, setup at 833 ps +10.5 ps), the hold step's endpoint cap
+   * - E4
+     - serious
+     - The M2 fault at the keep-out edge came out of the route stage in both r19 builds. With the full reroute gone and
+       the route stage carrying on past violations, an incomplete fix would first show in signoff.
+     - The route stage stops on any router violation. The fix counts only when the 1.2 route stage is clean.
+     - r21 and r22: the route stage ended with no router violation, and it stops on any
+   * - E5
+     - serious
+     - A rehearsal with ``--only logic,timing`` runs no routing, DRC or LVS check, so a fault on a rerouted net would
+       pass. A metal-only change allows no SLVT swap or delay cell, so a reroute that costs setup has no repair.
+     - The rehearsal runs ``--only logic,timing,layout,decks``. The ECO script routes only touched nets and stops rather
+       than route the whole block.
+     - the rehearsal on r22 (``make eco-rehearsal``): 4 nets rerouted in one attempt, no cell moved or added, signoff ``--only logic,timing,layout,decks`` with 22 checks passed and frozen 3 of 3
+   * - E6
+     - minor
+     - The floorplan check wants one placement blockage no further than the next site or row edge, with every
+       obstruction equal to it, so a halo as a second blockage or a wider M2 obstruction fails CI.
+     - The cause lies in the blockage's west and east edges against the M3 tracks. Both edges move out by one site, and
+       the check computes the same edges from the track rule, with every obstruction still equal to the blockage.
+     - ``scripts/check_floorplan.py`` fails on the r19 floorplan (west edge 31.212 um, expected 31.158 um) and passes on r21
+   * - E7
+     - minor
+     - 16,250 um2 of cell area on a 17 um grid gives about 56 groups and 790 cells, and a straight 12 um understates wire
+       length.
+     - A grid of about 15 um (12 by 8 points, 14.51 by 14.58 um). Groups near macros move into the channels rather than
+       drop out, which gives more groups than the plan's 72.
+     - r20 (7 um shift limit: 321 cells beyond 11 um, worst 13.2 um), r21 (9 um: worst 10.6 um, ``make check-spares`` in CI)

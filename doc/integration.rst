@@ -5,7 +5,7 @@ The block is delivered as a flat hard macro in two speed grades on one layout: `
 ``tkm_1200`` at 833 ps. We hand over its GDS, an abstract LEF, the final netlist and SPEF, which both grades share, and
 for each grade Liberty timing models at SS and FF and the SDC of each mode. ``make views`` builds all of them from a clean
 checkout into ``build/views/``. The abstract, the models and the SDCs are also committed in ``views/``, and every sign-off
-run of either grade compares the built copies with them. All figures below come from the release run r19.
+run of either grade compares the built copies with them. All figures below come from the release run r22.
 
 Views
 -----
@@ -44,7 +44,7 @@ The Liberty models leave out the following, and the top must allow for it:
 - The 5% OCV derates (10% on the SRAM). Without them the block's own input setup and hold equal the models' to 0.1 ps
   (table below). With them the block is 10 to 30 ps worse, so the top must apply its own derates to the models.
 - A minimum clock-to-output. Each output has one arc from the longest path, so hold at the top from the block's outputs
-  is optimistic by the spread of that output's paths (130 ps at SS on ``post_ready[0]``, table below).
+  is optimistic by the spread of that output's paths (about 150 ps at SS on ``post_ready[0]``, table below).
 - Shift mode. ``scan_en`` and ``test_mode`` have no arcs, the resets have setup arcs only, and the bounds on the clock
   crossings are not in the models.
 - Power, slew and capacitance limits. ``VDD`` and ``VSS`` appear as plain input pins.
@@ -55,8 +55,9 @@ Placement at the top
 - The outline is 178.416 x 120.960 um (the LEF's ``SIZE``), in block coordinates from its lower left corner.
 - The top's process and voltage monitor sits in a keep-out of a quarter of the block's width by a third of its height,
   centred 30% of the width in from the west edge at mid-height: x 31.223 to 75.827 um, y 40.320 to 80.640 um. The block
-  has no row, cell, wire or via there, on any layer. Its own placement and routing blockage is that box widened to the
-  next site and row edges (x 31.212 to 75.870 um, y 40.230 to 80.730 um). The abstract has no shape in the box, and
+  has no row, cell, wire or via there, on any layer. Its own placement and routing blockage is that box widened to row
+  edges and to the site edges that keep a via on the nearest M3 track clear of it (x 31.158 to 75.924 um, y 40.230 to
+  80.730 um). The abstract has no shape in the box, and
   ``make views`` fails if one appears.
 - The block uses M1 to M7. M8 and M9 are free for the top's grid, and the abstract has no shape above M7.
 
@@ -104,16 +105,38 @@ Clocks and resets
   inside the block is synchronized.
 - ``core_rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are synchronized inside. They act on the next edge of
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.
-- The ``core_clk`` insertion delay at the registers is 315.8 ps at SS and 190.7 ps at FF, with 89.9 ps and 58.8 ps of
-  spread. The macros' clock pins see 329.5 ps at SS and 197.3 ps at FF on average, the write clocks of the SRAMs later
+- The ``core_clk`` insertion delay at the registers is 321.7 ps at SS and 195.2 ps at FF, with 96.6 ps and 60.8 ps of
+  spread. The macros' clock pins see 331.3 ps at SS and 197.4 ps at FF on average, the write clocks of the SRAMs later
   than their read clocks on purpose (``spec.rst``). The top balances its own registers at the lanes and the result stream
   against the insertion delay in the models.
-- The 641 registers on port paths, the scan chain ends among them, lie within 31.7 ps (SS) of the mean clock arrival,
-  against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at 941 ps. The latest is
-  ``u_ingress.lane_last[5]``.
-- Hold inside the block meets at FF with little margin (+6.7 ps). A top that times the block flat, with its own
-  extraction and its own choice of reference register, can read a few picoseconds less and must repair such paths
-  itself or read the block through its Liberty models.
+- The 643 registers on port paths, the scan chain ends among them, lie within 29.9 ps (SS), 22.7 ps (TT) and 18.5 ps
+  (FF) of the mean clock arrival, against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at 941 ps. The
+  latest is ``u_ingress.lane_data[158]``.
+- Hold inside the block meets with at least +10 ps at every corner in both modes, as the table below gives, because
+  flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this kit. A top that times the
+  block flat, with its own extraction and its own choice of reference register, should still find the block's hold
+  met. Hold does not depend on the period, so both grades have the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - hold, ``func``
+     - hold, ``shift``
+     - worst endpoint
+   * - FF
+     - +11.4 ps
+     - +11.4 ps
+     - an SI pin in bank 5
+   * - TT
+     - +23.4 ps
+     - +23.4 ps
+     - an SI pin in the crossbar
+   * - SS
+     - +38.3 ps
+     - +38.3 ps
+     - an SI pin in the register block
 - The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
 
 Port timing
@@ -139,11 +162,11 @@ cycle outside.
      - 4.0 ns
      - 4.0 ns
 
-The models against the block's own timing of the same ports (``make views-arcs`` on run r19, whose views are the committed
+The models against the block's own timing of the same ports (``make views-arcs`` on run r22, whose views are the committed
 ones). Times are in ps from the clock edge at ``core_clk``, outputs at the SDC's 4 fF load. The block's columns are
 OpenSTA on the routed database with the view's SPEF, one corner a session: with the view SDC as it is, without its driving
 cells, and without driving cells and derates. The arcs count from the clock edge, so the models of both grades are equal,
-and so are the block's columns with either grade's SDC.
+and so are the block's columns with either grade's SDC, to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -160,138 +183,165 @@ and so are the block's columns with either grade's SDC.
    * - SS
      - ``post_data[0]``
      - setup
-     - -57.4
-     - -57.4
-     - -58.8
-     - -33.6
-     - -57.4
+     - -54.6
+     - -54.6
+     - -54.3
+     - -30.2
+     - -54.6
    * - SS
      - ``post_data[0]``
      - hold
-     - 110.4
-     - 110.4
-     - 162.7
-     - 132.9
-     - 110.4
+     - 123.3
+     - 123.3
+     - 174.1
+     - 145.6
+     - 123.3
    * - SS
      - ``res_ready``
      - setup
-     - -13.6
-     - -13.6
-     - -16.1
-     - 9.6
-     - -13.6
+     - -58.7
+     - -58.7
+     - -59.9
+     - -34.9
+     - -58.7
    * - SS
      - ``res_ready``
      - hold
-     - 132.4
-     - 132.4
-     - 182.7
-     - 152.8
-     - 132.4
+     - 150.8
+     - 150.8
+     - 199.6
+     - 170.0
+     - 150.7
    * - SS
      - ``res_data[0]``
      - clock-to-output max
-     - 408.8
-     - 408.8
-     - 457.3
-     - 423.3
-     - 403.2
+     - 413.9
+     - 413.9
+     - 461.7
+     - 428.6
+     - 408.2
    * - SS
      - ``res_data[0]``
      - clock-to-output min
-     - 408.4
-     - 408.4
-     - 397.0
-     - 366.6
-     - 385.9
+     - 413.5
+     - 413.5
+     - 401.3
+     - 371.9
+     - 391.5
    * - SS
      - ``post_ready[0]``
      - clock-to-output max
-     - 555.2
-     - 555.2
-     - 610.5
-     - 576.5
-     - 549.0
+     - 582.9
+     - 582.9
+     - 639.0
+     - 606.0
+     - 577.1
    * - SS
      - ``post_ready[0]``
      - clock-to-output min
-     - 553.3
-     - 553.3
-     - 428.2
-     - 397.8
-     - 418.8
+     - 577.8
+     - 577.8
+     - 437.2
+     - 407.8
+     - 429.3
    * - FF
      - ``post_data[0]``
      - setup
-     - -58.3
-     - -58.3
-     - -53.1
-     - -44.3
-     - -58.3
+     - -63.5
+     - -63.5
+     - -57.2
+     - -49.2
+     - -63.5
    * - FF
      - ``post_data[0]``
      - hold
-     - 89.6
-     - 89.6
-     - 113.8
-     - 103.5
-     - 89.6
+     - 97.6
+     - 97.6
+     - 121.3
+     - 111.5
+     - 97.6
    * - FF
      - ``res_ready``
      - setup
-     - -24.8
-     - -24.8
-     - -19.7
-     - -10.7
-     - -24.8
+     - -45.4
+     - -45.4
+     - -41.0
+     - -32.1
+     - -45.4
    * - FF
      - ``res_ready``
      - hold
-     - 100.3
-     - 100.3
-     - 122.9
-     - 112.5
+     - 100.2
+     - 100.2
+     - 123.8
+     - 113.5
      - 100.3
    * - FF
      - ``res_data[0]``
      - clock-to-output max
-     - 241.8
-     - 241.8
-     - 263.4
-     - 250.9
-     - 239.0
+     - 245.1
+     - 245.1
+     - 266.4
+     - 254.4
+     - 242.2
    * - FF
      - ``res_data[0]``
      - clock-to-output min
-     - 241.6
-     - 241.6
-     - 230.2
-     - 219.1
-     - 230.7
+     - 244.9
+     - 244.9
+     - 233.1
+     - 222.3
+     - 234.0
    * - FF
      - ``post_ready[0]``
      - clock-to-output max
-     - 342.2
-     - 342.2
-     - 368.8
-     - 356.3
-     - 339.3
+     - 369.8
+     - 369.8
+     - 397.3
+     - 385.2
+     - 366.9
    * - FF
      - ``post_ready[0]``
      - clock-to-output min
-     - 336.7
-     - 336.7
-     - 249.4
-     - 238.3
-     - 250.8
+     - 361.8
+     - 361.8
+     - 256.4
+     - 245.7
+     - 258.6
+
+Spare cells and ECOs
+--------------------
+
+The base layers hold 90 groups of spare cells for metal-only ECOs, 1,260 cells in all (run r21). Each group stands on two
+rows about 4 um long and holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one
+``XOR2x1``, one ``BUFx4``, two ``DFFHQNx1`` and a ``TIELOx1`` and ``TIEHIx1`` pair, all LVT.
+
+- The groups lie on a grid of 12 columns by 8 rows, 14.51 um by 14.58 um, outside the keep-out and 4 um clear of the SRAMs.
+  The points at the SRAMs moved into the channels beside them. Every placed logic cell lies within 10.6 um of a group
+  centre (run r21, ``make check-spares``).
+- Names give the grid place and the kind, ``spare_<column>_<row>_<kind><n>`` (for example ``spare_7_2_buf0``), and the
+  tie nets are ``spare_<column>_<row>_lo`` and ``_hi``. The NAND2 and AOI22 inputs are tied high, every other input low.
+- Outputs are open. The flops' clock pins are sinks of the ``core_clk`` tree, their D is tied low, and they are on no scan
+  chain. A spare flop that an ECO uses is not scan-tested.
+- Every spare and tie net is fixed and do-not-touch. An ECO clears that on what it uses.
+
+``scripts/find_spares.py`` lists the free spares of one kind nearest a point or an instance, with their places and
+distances, for example ``openroad -python -exit scripts/find_spares.py list build/tkm/final.odb --kind buf --near 110 60
+--within 15``, or ``--instance NAME`` in place of ``--near``. A spare counts as free while its outputs drive no load, its inputs are still on its
+group's tie nets and, for a flop, its clock comes from ``core_clk``. Its ``coverage`` command measures the distance from
+every logic cell to the nearest group.
+
+``flow/eco_metal.tcl`` (``make eco-rehearsal``) is the metal-only ECO used on this base. It rewires spares on a copy of
+the final block, routes only the nets that it touched with an incremental global and detailed route, extracts the block
+and times it, and stops rather than move a cell or route the whole block. ``signoff/tkm_1200_eco.toml`` signs the result
+with a frozen section that keeps the base layers, pins and outline of the start block.
 
 Test
 ----
 
 - Eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 is clocked by ``apb_clk``, the others by ``core_clk``.
   Each stage inverts, since the scan flop has only an inverted output. The seven ``core_clk`` chains hold 1,102 or 1,103 flops each
-  and the ``apb_clk`` chain 81, 7,798 in all (run r19).
+  and the ``apb_clk`` chain 81, 7,798 in all (run r22). The spare flops are on no chain.
 - Shift mode: ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns. ``test_mode`` opens every clock gate.
 - Both resets must be inactive while shifting.
 

@@ -285,9 +285,10 @@ Placement keeps a margin for the tree. Until the tree is built the flow reads ``
 uncertainty, 30 ps more than sign-off, because the lane stall chain launches from multiplier registers on the far side of
 the tree and lost 37 to 43 ps to launch and capture skew once the tree was built (runs r09 and r10).
 
-Hold is repaired at FF after the tree and at global route with a 20 ps margin on the functional paths, which covers the
-SLVT swaps of the routed ECO, and 10 ps on the scan shift paths, which run from a flop straight into its neighbour's SI pin
-and which no swap can shorten. At 20 ps for every path, 4,777 of the 9,353 hold buffers after the tree drove an SI pin
+Hold is repaired at FF after the tree and at global route with a 25 ps margin on the functional paths
+(``HOLD_MARGIN_PS``) and 18 ps on the scan shift paths (``SCAN_HOLD_MARGIN_PS``), which run from a flop straight into its
+neighbour's SI pin and which no swap can shorten. The shift paths are repaired first, and the functional paths then with
+the SI pins left out, because at one margin for every path 4,777 of the 9,353 hold buffers after the tree drove an SI pin
 directly (run a0). The flow's sessions load SS and FF together, so the reference register of the port budgets is chosen
 for both corners at once, and in run r07 it lay 11 ps later at FF than the one that signoff chooses with FF alone. The
 flow therefore reads the ``func`` constraints with a hold budget of -15 ps on the ``core_clk`` inputs
@@ -302,7 +303,8 @@ Every flop but the four asynchronous reset-synchronizer flops (``DFFASRHQNx1``) 
 LVT ``ICG`` cells. The flow swaps the flops and stitches eight chains by placement, one clock domain per chain: seven in
 ``core_clk`` of 1,088 flops each and one of 81 flops in ``apb_clk`` (run r04). No chain ends on a synchronizer's first
 stage. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation allows for it.
-The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched. The spare flops are not scan
+flops and are on no chain.
 A bench run with ``test_mode`` at 1, which opens every clock gate, gives the same results and throughput as functional
 mode (run f02).
 
@@ -343,11 +345,14 @@ only when both are set empty.
 
 - Keep-out for the top's monitor: a quarter of the block's width by a third of its height, centred 30% of the width in from
   the west edge at mid-height. It is taken from the die outline, since the top sees only that, and the top reserves
-  x 31.223 to 75.827 um, y 40.320 to 80.640 um in block coordinates. The flow widens the box to the next site and row edges,
-  x 31.212 to 75.870 um, y 40.230 to 80.730 um, and makes it a placement blockage and a routing blockage on M1 to M7.
-  ``scripts/check_floorplan.py`` fails when the blockage does not cover the reserved box, reaches past the next site or row
-  edge, or when a row or a cell meets the reserved box. It failed on the floorplan of run r09, whose box had been taken
-  from the core and left rows in strips 1.39 um wide on the west and 0.72 um on the north and south of the reserved box.
+  x 31.223 to 75.827 um, y 40.320 to 80.640 um in block coordinates. The flow widens the box to row edges at south and
+  north and to site edges at west and east, and makes it a placement blockage and a routing blockage on M1 to M7. The
+  west and east edges then go out a site at a time until the nearest M3 track outside that takes a wire lies at least
+  32 nm from the edge (see below), which gives x 31.158 to 75.924 um, y 40.230 to 80.730 um. ``scripts/check_floorplan.py``
+  fails when the blockage does not cover the reserved box, ends elsewhere than on these edges, or when a row or a cell
+  meets the reserved box. It failed on the floorplan of run r09, whose box had been taken from the core and left rows in
+  strips 1.39 um wide on the west and 0.72 um on the north and south of the reserved box, and on the 1.1 floorplan of
+  run r19, whose west and east edges lay on the next site edges (31.212 and 75.870 um).
 - West column, west of the keep-out over the full height: ingress, aligner, multipliers and crossbar. The crossbar sits here so
   that a losing lane's stall stays local.
 - Channels above and below the keep-out: the transport registers of banks 4 to 7 (north) and 0 to 3 (south).
@@ -366,6 +371,81 @@ only when both are set empty.
   straps reach both the west and the east edge, because in run r04 the east column without a strap dropped 2.23% on VSS.
   Each bank gets M5 straps at a 1.35 um pitch.
 - Pin shapes on M6 and M7 are three times the minimum width, because the deck forbids an even multiple.
+
+Keep-out edge
+~~~~~~~~~~~~~
+
+In both builds of run r19 the router left one M2 spacing fault between ``g_bank[2].u_bank._645_`` and the blockage,
+x 31.199 to 31.212 um at y 67.34 um. The net runs round the keep-out from the crossbar to bank 2, and its wire there
+steps from M2 up to M3 by a via on the M3 track at x 31.185 um. M3 tracks lie at 9 nm plus multiples of 36 nm, and the
+1.1 west edge at 31.212 um put the nearest track outside 27 nm from the blockage. An 18 nm M3 wire fits there at the
+18 nm minimum spacing, but the via's M2 landing reaches 14 nm to each side of the track and ends 13 nm from the blockage.
+The 1.1 east edge at 75.870 um had a track 27 nm outside as well. Sites are 54 nm wide, so a site edge lies either 27 or
+9 nm from the nearest track outside it, and at 9 nm no wire fits and the next track is 45 nm off. Each of the two edges
+therefore moves out by one site. The reserved box and the rows' north and south edges stay as in 1.1, and the free core
+shrinks by 4.4 um2. The route stage now stops on any router violation, and it ended clean in runs r21 and r22.
+
+Spare cells
+-----------
+
+The base layers hold groups of spare cells, so that a logic fix found after the base is made can go in by a metal-only
+ECO. The flow places them after the placement stage's tie-fanout repair and buffer removal and just before global
+placement (``flow/spares.py``), so that neither step sees them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - kind
+     - cells a group
+     - inputs
+   * - ``INVx1``
+     - 2 (``inv0``, ``inv1``)
+     - tied low
+   * - ``NAND2x1``
+     - 2 (``nand0``, ``nand1``)
+     - tied high
+   * - ``NOR2x1``
+     - 2 (``nor0``, ``nor1``)
+     - tied low
+   * - ``AOI22x1``
+     - 1 (``aoi0``)
+     - tied high
+   * - ``OAI22x1``
+     - 1 (``oai0``)
+     - tied low
+   * - ``XOR2x1``
+     - 1 (``xor0``)
+     - tied low
+   * - ``BUFx4``
+     - 1 (``buf0``)
+     - tied low
+   * - ``DFFHQNx1``
+     - 2 (``dff0``, ``dff1``)
+     - D tied low, clock on ``core_clk``
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each (``tielo0``, ``tiehi0``)
+     - drive the group's nets ``_lo`` and ``_hi``
+
+- Every spare is LVT, and every output stays open, so a spare costs leakage and, for a flop, a little clock power.
+  Both tie nets carry loads, so an ECO finds either value in the group for a spare input that it leaves unused.
+- The flops have no scan (``DFFHQNx1``) and are on no chain. Their clock pins join ``core_clk`` before the tree is built,
+  so they are sinks of the tree: a metal-only ECO cannot add a clock branch safely, and OpenSTA and signoff would take
+  a flop with a tied clock as an unclocked register. A later ECO that uses a spare flop must say how it is tested.
+- Groups stand on a grid of 12 columns by 8 rows over the core, 14.51 um by 14.58 um, each on two rows about 4 um long.
+  A grid point whose group would meet the keep-out with 1 um around it, or a macro with 4 um around it, moves by up to
+  9 um to the nearest place with room on both rows, or has no group. Half the grid's diagonal is 10.3 um. The six points
+  in the keep-out have no group, and the sixteen at the SRAMs move into the channels beside them, which gives 90 groups
+  and 1,260 cells, against about 72 and 1,000 in the plan. With a 7 um limit the eight points inside the SRAMs had no
+  group, and 321 cells in the channels lay up to 13.2 um from a group (run r20).
+- Every spare and both tie nets are placed, fixed (``FIRM``) and do-not-touch, so no repair or legalization moves,
+  sizes or removes them. The flops take do-not-touch once the tree is built, since the tree builder cannot connect a
+  do-not-touch flop.
+- Names give the grid place and the kind: ``spare_<column>_<row>_<kind><n>``, for example ``spare_7_2_buf0``.
+  ``scripts/find_spares.py`` lists the free spares of a kind nearest a point or an instance.
+
+Signoff compares the final netlist with the synthesized one register by register. The spare flops have no twin there,
+and their D is constant. Hold, power and the structure checks see the spares like any other cell.
 
 Budgets
 -------
@@ -412,9 +492,38 @@ every ``core_clk`` endpoint below 20 ps of setup and swaps its two slowest LVT s
 24% of the cells, which leaves room under the limit for the routed ECO. At 833 ps it took setup at placement from
 -86.7 ps to -35.2 ps with 1,482 cells (2.6%), and what it left was the ``res_ready`` class alone, whose cells were all
 SLVT by then (run a1). The routed ECO swaps the slowest stages of the remaining misses in place, and undoes a swap that
-breaks hold. The routed hold step that follows routes the whole block again, which moved setup at SS from +12.9 to
--3.3 ps in run r19, so the same swaps run once more on its block (``hold_eco``), where a swap may not take hold at FF
-below the hold step's 6 ps margin.
+breaks hold. Neither swap pass may take hold at FF below the routed hold step's margin. The routed
+hold step then puts a delay cell on each endpoint still below 11 ps at FF and routes only the nets that it touched, and
+the same swaps run once more on its block (``hold_eco``).
 
 Power. We assume 2 mW per SRAM on top of the macro's Liberty power. The static IR drop is at most 2% per rail, fed at the
 crossings of the top's M8 straps with the block's M7 pins.
+
+Hold. Signoff's hold bar is zero at every corner. The block aims at +10 ps at FF, TT and SS in both modes, because
+flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this kit. Hold does not depend
+on the period, so one figure serves both grades. Routing took up to 6.6 ps of hold at FF from global route in run r19
+(+10.0 to +3.4 ps), and on the r19 block 32 shift and no functional endpoints lay below 10 ps at FF, 1,472 and 23
+below 15 ps, timed in the flow's two-corner session. Most of the margin is therefore taken before routing, and the
+routed step only mends what routing leaves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - functional paths
+     - scan shift paths
+   * - after the tree, at global route
+     - 25 ps
+     - 18 ps
+   * - ECO swaps (floor)
+     - 11 ps
+     - 11 ps
+   * - routed hold step
+     - 11 ps
+     - 11 ps
+
+The routed hold step puts one LVT delay cell at each endpoint below its margin that has setup to spare, legalizes only
+the new cells and routes only the nets that it touched. It stops when more than 200 endpoints need a cell
+(``HOLD_MAX_ENDPOINTS``), and it never routes the whole block again, since that moved setup at SS by 16 ps in r19.
+

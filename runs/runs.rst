@@ -293,3 +293,39 @@ Runs
      - 63,944
      - +284.0 (833 ps)
      - ``r19_release.rst``
+   * - r20
+     - 3896551
+     - stopped at detailed route (DRT-0222 on two clock buffers without loads); spare coverage 13.2 um
+     - -8.8 at global route
+     - -39.1
+     - +5.4 (FF, global route)
+     - 0
+     - not reached
+     - not measured
+     - 69,917 at global route
+     - +275.1 (placed)
+     - ``r20_r22_eco_ready_base.rst``
+   * - r21
+     - 7670c7a, 5f793b0 and 341d328 built
+     - route stage clean, both grades SIGNOFF FAIL on reset slew (electrical), every own check passed
+     - +10.7 at 833 ps, +118.7 at 941 ps
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 8,814.3
+     - 69,278
+     - +262.6 (833 ps)
+     - ``r20_r22_eco_ready_base.rst``
+   * - r22
+     - r21 through the tree, f597c13 built, dfd8761 signed
+     - clean route stage, both grades SIGNOFF PASS with ``--record``, release runs, every own check passed, ECO rehearsal
+     - +10.5 at 833 ps, +118.5 at 941 ps
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 8,814.8
+     - 69,280
+     - +260.7 (833 ps)
+     - ``r20_r22_eco_ready_base.rst``
