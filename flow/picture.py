@@ -14,7 +14,7 @@ colours = {
 }
 
 layout = db.Layout()
-layout.dbu = 0.00025
+layout.dbu = 0.001
 top = layout.create_cell("tkm")
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(colours)}
 with open(source) as boxes:
