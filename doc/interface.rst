@@ -124,7 +124,8 @@ document ID. They do not depend on the timing of the lanes, of ``res_ready`` or 
 Registers
 ---------
 
-Byte addresses on ``apb_paddr``. Bits 1:0 of the address are ignored. Every register resets to 0 on ``core_rst_n``.
+Byte addresses on ``apb_paddr``. Bits 1:0 of the address are ignored. Every register resets to 0 on ``core_rst_n``, apart
+from the constant REVISION field. The table is that of release 1.3. The 1.2 part differs as listed under `Release 1.2 part`_.
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +138,12 @@ Byte addresses on ``apb_paddr``. Bits 1:0 of the address are ignored. Every regi
    * - 0x000
      - ``CTRL``
      - W
-     - bit 0 START, bit 1 ABORT. Reads 0.
+     - bit 0 START, bit 1 ABORT, bit 2 CLEAR_ERROR. Reads 0.
    * - 0x004
      - ``STATUS``
      - R
-     - bit 0 BUSY, bit 1 DONE, bit 2 ABORTED, bit 3 DISCARDING, bit 8 REFUSED, bit 9 SATURATED
+     - bit 0 BUSY, bit 1 DONE, bit 2 ABORTED, bit 3 DISCARDING, bit 8 REFUSED, bit 9 SATURATED, bit 10 ERROR,
+       bits 31:28 REVISION
    * - 0x008
      - ``LANE_MASK``
      - RW
@@ -188,6 +190,10 @@ Status bits:
 - SATURATED is set when some score of the query reached 2^24 - 1.
 - DONE, ABORTED, REFUSED and SATURATED are cleared by an accepted START. ``RESULT_COUNT``, ``DROPPED_COUNT``,
   ``POSTING_COUNT`` and ``CYCLE_COUNT`` are cleared by an accepted START too.
+- ERROR is set by every access that the core answers with an error (see `APB accesses`_). It is cleared by a write of ``CTRL``
+  with CLEAR_ERROR that is not itself answered with an error, and by ``core_rst_n``. START leaves it alone, so an error made
+  while a query was set up still shows when software polls after the query.
+- REVISION reads 1.
 
 The sustained throughput of a query is ``POSTING_COUNT / CYCLE_COUNT``. It is defined with the senders always valid, so that the
 figure measures the unit and not its senders.
@@ -203,6 +209,12 @@ Each access completes with ``apb_pready`` after a handshake with the core clock 
 - a write to ``LANE_MASK``, ``WINDOW_BASE``, ``WEIGHT_LO`` or ``WEIGHT_HI``, or a write with START and not ABORT, while BUSY is 1
   (REFUSED is set),
 - an access whose request was already raised when a core reset ended (see below).
+
+Each of these accesses sets ERROR, also one that does not complete on the bus because ``apb_rst_n`` fell while it was in
+progress. The access that sets or clears ERROR completes exactly as it would without it, with the same data, error and timing,
+and the new value of ERROR shows from the next access on. A write of ``CTRL`` with CLEAR_ERROR and START while BUSY is 1 is
+refused as any START while busy, so ERROR stays set, or is set. A write of CLEAR_ERROR alone, or with ABORT, is never an error,
+busy or not, and clears ERROR.
 
 Reads of a register have no side effect. A write of ABORT while BUSY is 0 completes without error and has no effect. A write
 with both START and ABORT is an abort, so while idle it does nothing. A write of 0 to ``CTRL`` is never an error.
@@ -246,8 +258,8 @@ are low. They are released on a clock edge.
   performed again.
 - Every register returns to 0.
 - An APB access whose acknowledge was given before the reset completes normally. Every other access in progress waits and then
-  ends with ``apb_pslverr`` and no effect, once the reset has ended. The first access raised after the reset is performed
-  normally, also in the first ``apb_clk`` cycle after the reset ends.
+  ends with ``apb_pslverr`` and no effect, once the reset has ended, and sets ERROR. The first access raised after the reset
+  is performed normally, also in the first ``apb_clk`` cycle after the reset ends.
 
 ``apb_rst_n`` alone:
 
@@ -256,6 +268,13 @@ are low. They are released on a clock edge.
   with it.
 - The core keeps its registers and a running query, which completes. Its result stream is not affected.
 - An access in the first cycle after the reset ends is performed normally, once the core side has seen the old request fall.
+
+Release 1.2 part
+----------------
+
+Release 1.3 adds ERROR, CLEAR_ERROR and REVISION as a metal-only change of the 1.2 layout. On the 1.2 part, ``STATUS`` bit
+10 and bits 31:28 read 0, and ``CTRL`` bit 2 is ignored. Every other register, the ports, the results, the access timing
+and the throughput are the same on both parts. Software tells them apart by REVISION.
 
 Where requests meet
 -------------------
@@ -273,7 +292,8 @@ Where requests meet
    * - sweep and accumulation on one bank's read port
      - accumulation first, the sweep uses idle cycles. Not visible at the ports.
    * - START while BUSY
-     - refused with ``apb_pslverr``, REFUSED set, the running query goes on
+     - refused with ``apb_pslverr``, REFUSED and ERROR set, the running query goes on. With CLEAR_ERROR in the same write,
+       ERROR is still set.
    * - ABORT while BUSY
      - the query is aborted as above
    * - ABORT while idle
@@ -283,7 +303,10 @@ Where requests meet
    * - ABORT in the cycle in which the query ends normally
      - the query ends with DONE, and the abort has no effect
    * - configuration write while BUSY
-     - refused with ``apb_pslverr``, REFUSED set, the value is unchanged
+     - refused with ``apb_pslverr``, REFUSED and ERROR set, the value is unchanged
+   * - an access answered with an error and a write of CLEAR_ERROR, one after the other
+     - in the order in which their requests are seen by the core. The APB bus allows one access at a time, so the order is
+       that of the bus.
    * - core reset meets an APB access
      - acknowledged before the reset: completes normally. Otherwise: ends with ``apb_pslverr`` and no effect.
    * - APB reset meets a running query
