@@ -27,7 +27,7 @@ eco-gds: eco-metal
 	@if grep -E "^\[ERROR\]" $(LOGS)/eco_gds.log; then echo "eco_gds: stream errors"; exit 1; fi
 	@test -s $(ECO_DIR)/eco.gds || { echo "eco_gds: no $(ECO_DIR)/eco.gds"; exit 1; }
 
-# The sign-off configuration holds the frozen start and the ECO block's files (signoff/tkm_1200_eco.toml).
+# The sign-off configuration holds the frozen start and the ECO block's files (signoff/tkm_1200_rehearsal.toml).
 eco-rehearsal: eco-gds
-	signoff run signoff/tkm_1200_eco.toml --only logic,timing,layout,decks -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT) \
+	signoff run signoff/tkm_1200_rehearsal.toml --only logic,timing,layout,decks -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT) \
 	  -D flow_out=$(FLOW_OUT) -D eco_dir=$(ECO_DIR) -D eco_start=$(ECO_START)

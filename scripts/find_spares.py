@@ -25,6 +25,13 @@ listing.add_argument("--clock", default="core_clk", help="clock port of the spar
 coverage = commands.add_parser("coverage", help="distance from every logic cell to the nearest spare group")
 coverage.add_argument("database")
 coverage.add_argument("--limit", type=float, required=True, help="largest allowed distance in um")
+coverage.add_argument("--free", action="store_true", help="count only groups that still hold a free spare")
+coverage.add_argument("--clock", default="core_clk", help="clock port of the spare flops (core_clk)")
+assign = commands.add_parser("assign", help="one free spare for each requested cell, nearest first, none twice")
+assign.add_argument("database")
+assign.add_argument("requests", help="lines of: cell kind x y (um)")
+assign.add_argument("--within", type=float, default=40.0, help="largest distance in um (40)")
+assign.add_argument("--clock", default="core_clk", help="clock port of the spare flops (core_clk)")
 arguments = parser.parse_args()
 
 
@@ -195,8 +202,23 @@ def coverage_check():
         stop("--limit must be above zero")
     boxes = {}
     placed_spares = 0
+    used = {}
+    left = {}
+    free_groups = set()
+    for inst, group, kind in spares:
+        if kind not in KINDS:
+            continue
+        if is_free(inst, group, arguments.clock):
+            left[kind] = left.get(kind, 0) + 1
+            free_groups.add(group)
+        else:
+            used[kind] = used.get(kind, 0) + 1
+    print("spare cells used " + " ".join(f"{kind} {used.get(kind, 0)}" for kind in KINDS)
+          + f", {sum(used.values())} in all")
+    print("spare cells left " + " ".join(f"{kind} {left.get(kind, 0)}" for kind in KINDS)
+          + f", {sum(left.values())} in all")
     for inst, group, _ in spares:
-        if not inst.isPlaced():
+        if not inst.isPlaced() or (arguments.free and group not in free_groups):
             continue
         placed_spares += 1
         box = inst.getBBox()
@@ -204,7 +226,7 @@ def coverage_check():
         boxes[group] = (min(low_x, box.xMin()), min(low_y, box.yMin()),
                         max(high_x, box.xMax()), max(high_y, box.yMax()))
     if not boxes:
-        stop(f"{arguments.database} holds {len(spares)} spare cells and none is placed")
+        stop(f"{arguments.database} holds {len(spares)} spare cells and no placed group with a free one")
     groups = [(f"spare_{group}", (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
               for group, box in sorted(boxes.items())]
 
@@ -218,8 +240,9 @@ def coverage_check():
         logic.append(inst)
     unplaced = sum(1 for inst in logic if not inst.isPlaced())
 
+    target = "group with a free spare" if arguments.free else "spare group"
     print(f"spare coverage of {arguments.database}, straight-line distance from each logic cell centre to the "
-          f"nearest spare group centre in um")
+          f"nearest {target} centre in um")
     print(f"spare groups {len(groups)}, spare cells {placed_spares} placed of {len(spares)}")
     print(f"logic cells {len(logic)}, {unplaced} not placed")
     if not logic or unplaced:
@@ -259,7 +282,46 @@ def coverage_check():
     print(f"PASS every logic cell lies within {arguments.limit:.3f} um of a spare group")
 
 
+# ASSIGNMENT
+# Requests are served in their order, each with the nearest free spare of its kind that no earlier request took.
+def assign_spares():
+    if not os.path.isfile(arguments.requests):
+        stop(f"no request file {arguments.requests}")
+    requests = []
+    with open(arguments.requests) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 4 or fields[1] not in KINDS:
+                stop(f"{arguments.requests}:{number}: expected 'cell kind x y' with a kind of {' '.join(KINDS)}")
+            try:
+                requests.append((fields[0], fields[1], float(fields[2]), float(fields[3])))
+            except ValueError:
+                stop(f"{arguments.requests}:{number}: x and y must be numbers")
+    if not requests:
+        stop(f"{arguments.requests} requests no cell")
+    free = {}
+    for inst, group, kind in spares:
+        if kind in KINDS and inst.isPlaced() and is_free(inst, group, arguments.clock):
+            free.setdefault(kind, []).append((inst, *centre(inst)))
+    taken = set()
+    print(f"{'cell':<16} {'kind':<5} {'spare':<22} {'x':>8} {'y':>8} {'distance':>9}")
+    for name, kind, x, y in requests:
+        candidates = [(math.hypot(spare_x - x, spare_y - y), inst.getName(), spare_x, spare_y)
+                      for inst, spare_x, spare_y in free.get(kind, []) if inst.getName() not in taken]
+        candidates = [entry for entry in candidates if entry[0] <= arguments.within]
+        if not candidates:
+            stop(f"no free {kind} spare within {arguments.within:.1f} um of ({x:.3f}, {y:.3f}) for {name}")
+        distance, spare, spare_x, spare_y = min(candidates)
+        taken.add(spare)
+        print(f"{name:<16} {kind:<5} {spare:<22} {spare_x:8.3f} {spare_y:8.3f} {distance:9.3f}")
+    print(f"assigned {len(requests)} cells")
+
+
 if arguments.command == "list":
     list_spares()
+elif arguments.command == "assign":
+    assign_spares()
 else:
     coverage_check()

@@ -12,6 +12,8 @@ BENCH = Path("tb/scan/tkm_scan_tb.sv")
 PASS_CELL = re.compile(r"^(BUF|HB|INV)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_MUX = re.compile(r"^AOI22")
+MUX_PAIRS = (("A1", "A2"), ("B1", "B2"))
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", default="build/tkm/final.v")
@@ -155,7 +157,7 @@ with open(work / "cells.v", "w") as file:
 
 
 # CHAIN TRACE
-# From a net, the next scan input or scan output is found through buffers and inverters. Exactly one must be
+# From a net, the next scan input, scan mux or scan output is found through buffers and inverters. Exactly one must be
 # reachable, since a functional net that reaches none is not part of a chain.
 def is_scan_flop(name):
     pins = directions.get(instances[name][0], {})
@@ -168,7 +170,12 @@ def single_output(name):
     return pins.get(outputs[0]) if len(outputs) == 1 else None
 
 
-def reach(net, targets, pin_name):
+def is_plain_flop(name):
+    pins = directions.get(instances[name][0], {})
+    return "CLK" in pins and "D" in pins and "QN" in pins and "SI" not in pins
+
+
+def reach(net, targets, pin_name, mux_pins=None):
     found = []
     stack = [(net, 0, 0, 0)]
     seen = set()
@@ -183,6 +190,10 @@ def reach(net, targets, pin_name):
             master = instances[name][0]
             if pin == pin_name and is_scan_flop(name):
                 found.append(("flop", name, inverted, buffers, inverters))
+            elif pin_name == "SI" and name in muxes and pin == muxes[name][1]:
+                found.append(("flop", muxes[name][0], inverted ^ 1, buffers, inverters + 1))
+            elif pin_name == "SI" and name in mux_candidates and mux_pins is not None:
+                mux_pins.append(f"{name}.{pin}")
             elif PASS_CELL.match(master) and single_output(name):
                 inverting = bool(INVERTER.match(master))
                 stack.append((single_output(name), inverted ^ inverting, buffers + (not inverting),
@@ -215,6 +226,68 @@ scan_flops = {name for name in instances if is_scan_flop(name)}
 if not scan_flops:
     fail(f"{arguments.netlist} holds no scan flop")
 
+
+# SCAN MUX FLOPS
+# A plain flop joins a chain through an AOI22 on its D pin. One AND pair holds scan_en and the scan data, the other
+# the inverted enable and the next state. The AOI22 counts as one inverter, so with the flop's QN the member adds no
+# inversion. Every AOI22 that drives the D pin of a plain flop must be wired this way.
+def enable_polarity(net):
+    polarity = {}
+    stack = [(net, 0)]
+    while stack:
+        net, inverted = stack.pop()
+        if inverted in polarity.setdefault(net, set()):
+            continue
+        polarity[net].add(inverted)
+        for name, pin in loads.get(net, []):
+            master = instances[name][0]
+            if PASS_CELL.match(master) and single_output(name):
+                stack.append((single_output(name), inverted ^ bool(INVERTER.match(master))))
+    return polarity
+
+
+enable = enable_polarity(root("scan_en"))
+mux_candidates = {}
+muxes = {}
+for name, (master, pins) in instances.items():
+    if not SCAN_MUX.match(master) or master not in directions:
+        continue
+    output_loads = loads.get(pins.get("Y"), [])
+    flops = [load for load, pin in output_loads if pin == "D" and is_plain_flop(load)]
+    if not flops:
+        continue
+    flop = flops[0]
+    mux_candidates[name] = flop
+    where = f"scan mux {name} of flop {flop}"
+    if len(output_loads) != 1:
+        others = [f"{load}.{pin}" for load, pin in output_loads if (load, pin) != (flop, "D")]
+        errors.append(f"{where} drives more than the flop's D: {' '.join(others[:3])}")
+        continue
+    polarity = {pin: enable.get(pins.get(pin), set()) for pair in MUX_PAIRS for pin in pair}
+    enabled_pairs = [pair for pair in MUX_PAIRS if any(polarity[pin] == {0} for pin in pair)]
+    inverted_pairs = [pair for pair in MUX_PAIRS if any(polarity[pin] == {1} for pin in pair)]
+    wiring = " ".join(f"{pin}={pins.get(pin, 'open')}" for pair in MUX_PAIRS for pin in pair)
+    if not enabled_pairs:
+        errors.append(f"{where} has no AND pair with scan_en ({wiring})")
+        continue
+    if not inverted_pairs:
+        errors.append(f"{where} has no AND pair with the inverted scan_en ({wiring})")
+        continue
+    choices = [(first, second) for first in enabled_pairs for second in inverted_pairs if first != second]
+    if len(choices) != 1:
+        errors.append(f"{where} has no single pair with scan_en beside a pair with the inverted scan_en ({wiring})")
+        continue
+    enabled_pair = choices[0][0]
+    data_pins = [pin for pin in enabled_pair if not polarity[pin]]
+    if len(data_pins) != 1 or data_pins[0] not in pins:
+        errors.append(f"{where} has no scan data pin beside scan_en in {'/'.join(enabled_pair)} ({wiring})")
+        continue
+    if pins[data_pins[0]] == instances[flop][1].get("QN"):
+        errors.append(f"{where} takes the flop's own QN as scan data on {data_pins[0]} ({wiring})")
+        continue
+    muxes[name] = (flop, data_pins[0])
+mux_flops = {flop: name for name, (flop, _) in muxes.items()}
+
 traced = {}
 placed = {}
 for chain in range(CHAINS):
@@ -222,10 +295,12 @@ for chain in range(CHAINS):
     members = []
     buffers = inverters = 0
     while True:
-        found = reach(net, scan_outputs, "SI")
+        mux_pins = []
+        found = reach(net, scan_outputs, "SI", mux_pins)
         if len(found) != 1:
             where = members[-1] if members else f"scan_in[{chain}]"
-            errors.append(f"chain {chain} breaks after {where}: {len(found)} scan inputs or outputs reached")
+            errors.append(f"chain {chain} breaks after {where}: {len(found)} scan inputs or outputs reached"
+                          + (f", and scan mux pins not taken as scan data: {' '.join(mux_pins)}" if mux_pins else ""))
             members = None
             break
         kind, target, inverted, through_buffers, through_inverters = found[0]
@@ -254,6 +329,8 @@ for chain in range(CHAINS):
 off_chain = scan_flops - set(placed)
 if off_chain:
     errors.append(f"{len(off_chain)} scan flops are on no chain, e.g. {sorted(off_chain)[0]}")
+for flop in sorted(set(mux_candidates.values()) - set(placed)):
+    errors.append(f"mux flop {flop} is on no chain")
 
 # Every scan enable pin must see scan_en without inversion.
 enabled = {name: inverted for _, name, inverted, _, _ in reach(root("scan_en"), {}, "SE")}
@@ -323,10 +400,14 @@ for chain in range(CHAINS):
           f"{len(info['members']) + info['inverters']:>10} "
           f"{'yes' if info['invert'] else 'no':>8} {compared:>8} {mismatches:>10} {unknown:>7}  "
           f"{'PASS' if passed else 'FAIL'}")
+for flop, name in sorted(mux_flops.items()):
+    if flop in placed:
+        print(f"mux flop {flop} on chain {placed[flop]} through {name}")
 
 for error in errors:
     print(f"FAIL {error}")
 if errors or len(results) != CHAINS:
     print("scan shift FAILED")
     sys.exit(1)
-print(f"scan shift passed on {arguments.netlist}, {len(scan_flops)} scan flops in {CHAINS} chains")
+mux_note = f" and {len(mux_flops)} mux flop{'s' if len(mux_flops) > 1 else ''}" if mux_flops else ""
+print(f"scan shift passed on {arguments.netlist}, {len(scan_flops)} scan flops{mux_note} in {CHAINS} chains")

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/checks/xcheck
+work=${XCHECK_WORK:-build/checks/xcheck}
 bench=tb/tkm_xcheck_tb.sv
 models=(tb/models/*.sv)
 

@@ -2,6 +2,17 @@ include = ["signoff/tkm_1200.limits.toml", "signoff/tkm_common.toml", "signoff/t
 design = "design_1200.json"
 patience = 4
 
+# FURTHER BENCH RUNS
+# The locked 1.2 bench, on the base only. One run starts from random register and memory values, and one holds the
+# clock gates open with test_mode.
+[[extra_bench]]
+top = "tkm_tb"
+files = ["tb/tkm_tb.sv"]
+
+[extra_bench.plusargs]
+random_start = "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3"
+test_mode = "+test=workload +test_mode"
+
 # LAYOUT
 [files]
 synth = "build/tkm/synth.v"

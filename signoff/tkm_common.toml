@@ -2,16 +2,6 @@
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# FURTHER BENCH RUNS
-# One run starts from random register and memory values, and one holds the clock gates open with test_mode.
-[[extra_bench]]
-top = "tkm_tb"
-files = ["tb/tkm_tb.sv"]
-
-[extra_bench.plusargs]
-random_start = "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3"
-test_mode = "+test=workload +test_mode"
-
 # PORT LIMITS BEYOND THE LOCKED ONES
 [[timing.port]]
 name = "scan_*"
