@@ -40,7 +40,7 @@ ECO1_START := $(FLOW_OUT)/final.odb
 ECO1_START_SPEF := $(FLOW_BUILD)/9_hold.spef
 ECO1_DIGEST := eco/base_r22.digest
 
-.PHONY: eco1-start eco1-judge eco1 eco1-gds eco1-views eco1-views-update eco1-checks check-eco1-scan check-eco1-abstract \
+.PHONY: eco1-start eco1-judge eco1 eco1-gds eco1-views eco1-views-update eco1-views-arcs eco1-checks check-eco1-scan check-eco1-abstract \
   check-eco1-spares check-eco1-x check-eco1-targets
 
 $(STAMPS)/eco1_start: FORCE | $(FLOW_OUT)/final.gds
@@ -87,11 +87,11 @@ eco1: $(ECO1_DIR)/eco.odb
 # the DEF's folder.
 $(ECO1_DIR)/eco.gds: $(ECO1_DIR)/eco.odb flow/layout_picture.py
 	$(call run,eco1_klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO1_DIR)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(ECO1_DIR))
-	$(call run,eco1_gds,env GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=tkm -rd in_def=$(ECO1_DIR)/eco.def -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$(ECO1_DIR)/eco.gds.new -rd tech_file=$(ECO1_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	$(call run,eco1_gds,env GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=tkm -rd in_def=$(ECO1_DIR)/eco.def -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$(ECO1_DIR)/eco_new.gds -rd tech_file=$(ECO1_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -E "^\[ERROR\]" $(LOGS)/eco1_gds.log; then echo "eco1_gds: stream errors"; exit 1; fi
-	$(call run,eco1_picture,$(PYTHON_EXE) flow/layout_picture.py $(ECO1_DIR)/eco.gds.new $(ECO1_DIR)/eco.png)
-	$(call run,eco1_corner_picture,$(PYTHON_EXE) flow/layout_picture.py $(ECO1_DIR)/eco.gds.new $(ECO1_DIR)/eco_corner.png --window $(ECO1_PICTURE_WINDOW) --marks $(ECO1_DIR)/eco1_marks.txt)
-	mv $(ECO1_DIR)/eco.gds.new $@
+	$(call run,eco1_picture,$(PYTHON_EXE) flow/layout_picture.py $(ECO1_DIR)/eco_new.gds $(ECO1_DIR)/eco.png)
+	$(call run,eco1_corner_picture,$(PYTHON_EXE) flow/layout_picture.py $(ECO1_DIR)/eco_new.gds $(ECO1_DIR)/eco_corner.png --window $(ECO1_PICTURE_WINDOW) --marks $(ECO1_DIR)/eco1_marks.txt)
+	mv $(ECO1_DIR)/eco_new.gds $@
 
 # The register file's corner, with the used spares marked.
 ECO1_PICTURE_WINDOW ?= 0 88 50 121
@@ -151,3 +151,10 @@ check-eco1-targets: $(ECO1_DIR)/eco.odb
 	$(OPENROAD_PYTHON) scripts/targets.py $(ECO1_DIR)/eco.odb --floorplan $(FLOW_OUT)/floorplan.odb --spef $(ECO1_DIR)/eco.spef --work build/checks/eco1_targets
 
 eco1-checks: check-eco1-scan check-eco1-abstract check-eco1-spares check-eco1-x check-eco1-targets
+
+# ARC TABLE
+# The ECO'd block's models next to its own timing of the same ports, one corner a session, as make views-arcs.
+eco1-views-arcs:
+	$(foreach grade,tkm_eco1 tkm_1200_eco1,python3 scripts/view_arcs.py --database $(ECO1_DIR)/eco.odb --spef $(ECO1_VIEWS)/tkm.spef \
+	  --sdc $(ECO1_VIEWS)/$(grade)_func.sdc --model ss $(ECO1_VIEWS)/$(grade)_ss.lib --model ff $(ECO1_VIEWS)/$(grade)_ff.lib \
+	  --work $(FLOW_BUILD)/views/arcs_$(grade) &&) true
