@@ -266,3 +266,86 @@ keep-out's edge. Its findings E1 to E7 and how the flow meets them:
      - A grid of about 15 um (12 by 8 points, 14.51 by 14.58 um). Groups near macros move into the channels rather than
        drop out, which gives more groups than the plan's 72.
      - r20 (7 um shift limit: 321 cells beyond 11 um, worst 13.2 um), r21 (9 um: worst 10.6 um, ``make check-spares`` in CI)
+
+Release 1.3, functional metal-only ECO
+--------------------------------------
+
+The plan for release 1.3 adds ERROR, CLEAR_ERROR and REVISION to the 1.2 layout by a metal-only ECO on the spare cells.
+Its findings F1 to F9 and how the work meets them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - ERROR cleared by an accepted START: a configuration write refused while the last query drains sets ERROR, the next
+       START clears it, and software that polls after the query reads DONE with ERROR at 0, though the query ran with the
+       old weights.
+     - START leaves ERROR alone. CLEAR_ERROR (``CTRL`` bit 2) and the core reset clear it, and a refused write that
+       carries CLEAR_ERROR sets it.
+     - the patched bench (START leaving ERROR set, CLEAR_ERROR in a refused START) on the patched RTL and both netlists
+   * - F2
+     - serious
+     - The common sign-off file carried the locked 1.2 bench as an extra bench, so an ECO configuration that includes it
+       would run that bench on the patched RTL, fail its exact STATUS compares on REVISION and then fail the mutants.
+     - The base bench's extra runs moved into ``tkm.toml`` and ``tkm_1200.toml``. The ECO configurations have their own
+       design files (``eco/design.json``, ``eco/design_1200.json``) and run only the patched bench. CI applies the patch
+       first (``make ci-eco1``).
+     - CI, and the signoff runs of all four configurations
+   * - F3
+     - serious
+     - The abstract's obstructions come from the routed shapes, so the rerouted nets near the register file change it. A
+       comparison with 1.2's abstract fails, or the top keeps 1.2's and may route over the new wires.
+     - The ECO'd block has its own abstract ``views/tkm_eco1.lef``, compared by signoff with every build.
+       ``scripts/compare_abstract.py`` holds it to 1.2's on size, pins and pin shapes.
+     - ``make check-eco1-abstract``, seen to fail on a copy of 1.2's abstract with one pin shape moved by 0.216 um
+   * - F4
+     - serious
+     - A target of one route attempt is missed whenever the planned DRT-1231 retry fires, on a clean final layout.
+     - No router violation after at most three attempts, no whole-block reroute, each retry's nets recorded. A retry
+       after violations destroys only the nets that the router's report names.
+     - r23 (DRT-1231 on an untouched pin in the first attempt, 15 violations after the second), its third attempt
+       on the nets named by the report (0 violations), r24 (one attempt, 0 violations)
+   * - F5
+     - serious
+     - Committing the ECO'd netlist, parasitics and GDS goes against the deliverable, which keeps them out of the
+       repository.
+     - The abstract, the models and the mode constraints are committed. ``make eco1-views`` builds the netlist, the
+       parasitics and the GDS.
+     - the ``[[rebuilt]]`` entries of ``tkm_eco1`` and ``tkm_1200_eco1``
+   * - F6
+     - minor
+     - The patch needs about 20 to 24 cells, not 8 to 15, over three or four groups, and new taps load frozen drivers,
+       a ``core_reset_n`` leaf among them, which failed slew in r21.
+     - The estimate is 20 to 26 cells. The patch has 28, since every decode input is an inverted QN, in five groups.
+       The slew of every driver with new loads is reported, the reset leaf first.
+     - r24: reset leaf 14 loads at 111.3 ps, worst new-load driver 208.3 ps (``access_word[1]`` QN, 16 loads), no limit
+       violator, signoff ``electrical``
+   * - F7
+     - minor
+     - A non-scan ERROR flop breaks the full scan that the mission asks for.
+     - The flop joins the nearest ``core_clk`` chain link through an AOI22 scan mux and a spare inverter on ``scan_en``.
+       ``scripts/scan_shift.py`` traces the mux flop.
+     - ``make check-eco1-scan`` on the ECO'd netlist, and the check seen to fail with the mux pairs swapped, a wrong
+       inverted enable or the chain record one flop short
+   * - F8
+     - minor
+     - ``[frozen]`` compares the ECO with the base rebuilt in the same run, not with the released base.
+     - ``scripts/base_digest.py`` holds the ECO's start database to ``eco/base_r22.digest`` (every instance's master,
+       place and orientation of r22).
+     - ``make eco1-start`` in r24, and the check seen to fail on copies with one cell moved, one master changed and one
+       cell flipped
+   * - F9
+     - minor
+     - With the register table only in a patch, the interface specification would not describe the released part. An
+       access answered with an error during an APB reset never completes on the bus.
+     - ``interface.rst`` describes 1.3 and what differs on 1.2. ERROR is set by every access that the core answers with
+       an error, also one that the bus never completes.
+     - the patched bench's APB reset run
+
