@@ -3,7 +3,7 @@
 # synthesized with the base's script as the reference of the ECO'd block.
 ECO1_DIR ?= build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/tkm_regs.patch eco/tkm_tb.patch
+ECO1_PATCHES := eco/tkm_regs.patch eco/tkm_tb.patch eco/tkm_xcheck_tb.patch
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco1-sources eco1-synth
@@ -144,8 +144,9 @@ check-eco1-spares: $(ECO1_DIR)/eco.odb
 # The four-state reset simulation on the patched RTL and its synthesis, and the targets that signoff does not measure on
 # the ECO'd block.
 check-eco1-x: eco1-synth
-	XCHECK_WORK=build/checks/eco1_xcheck scripts/xcheck.sh rtl eco/design.json
-	XCHECK_WORK=build/checks/eco1_xcheck scripts/xcheck.sh netlist $(ECO1_DIR)/synth.v
+	XCHECK_WORK=build/checks/eco1_xcheck XCHECK_BENCH=$(ECO1_SRC)/tb/tkm_xcheck_tb.sv scripts/xcheck.sh rtl eco/design.json
+	XCHECK_WORK=build/checks/eco1_xcheck XCHECK_BENCH=$(ECO1_SRC)/tb/tkm_xcheck_tb.sv scripts/xcheck.sh netlist $(ECO1_DIR)/synth.v
+	XCHECK_WORK=build/checks/eco1_xcheck_final XCHECK_BENCH=$(ECO1_SRC)/tb/tkm_xcheck_tb.sv scripts/xcheck.sh netlist $(ECO1_DIR)/eco.v
 
 check-eco1-targets: $(ECO1_DIR)/eco.odb
 	$(OPENROAD_PYTHON) scripts/targets.py $(ECO1_DIR)/eco.odb --floorplan $(FLOW_OUT)/floorplan.odb --spef $(ECO1_DIR)/eco.spef --work build/checks/eco1_targets

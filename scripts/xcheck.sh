@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 work=${XCHECK_WORK:-build/checks/xcheck}
-bench=tb/tkm_xcheck_tb.sv
+bench=${XCHECK_BENCH:-tb/tkm_xcheck_tb.sv}
 models=(tb/models/*.sv)
 
 fail() {
