@@ -310,8 +310,9 @@ Its findings F1 to F9 and how the work meets them:
      - A target of one route attempt is missed whenever the planned DRT-1231 retry fires, on a clean final layout.
      - No router violation after at most three attempts, no whole-block reroute, each retry's nets recorded. A retry
        after violations destroys only the nets that the router's report names.
-     - r23 (DRT-1231 on an untouched pin in the first attempt, 15 violations after the second), its third attempt
-       on the nets named by the report (0 violations), r24 (one attempt, 0 violations)
+     - r23 (DRT-1231 on an untouched pin in the first attempt, 15 violations after the second; a scratch session that
+       rerouted the nets named by the report ended with 0), r24 (one attempt, 0 violations). The scripted violation
+       retry has not fired on a real run.
    * - F5
      - serious
      - Committing the ECO'd netlist, parasitics and GDS goes against the deliverable, which keeps them out of the

@@ -329,3 +329,27 @@ Runs
      - 69,280
      - +260.7 (833 ps)
      - ``r20_r22_eco_ready_base.rst``
+   * - r23
+     - copy of the r22 build, the ECO scripts before the two fixes that b5a501e holds
+     - ECO stopped: DRT-1231 in the first attempt, 15 router violations after the second
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 15
+     - 8,814.8
+     - 69,280
+     - not run
+     - ``r23_r24_eco1_release_13.rst``
+   * - r24
+     - r22's build, placement again at 906c87b (equal to r22), ECO at b5a501e, signed at 6088779
+     - release 1.3: ECO routed in one attempt, all four configurations SIGNOFF PASS with ``--record``
+     - +10.5 at 833 ps, +118.5 at 941 ps
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 8,814.8
+     - 69,280
+     - see the record
+     - ``r23_r24_eco1_release_13.rst``
