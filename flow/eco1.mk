@@ -141,12 +141,11 @@ check-eco1-abstract:
 check-eco1-spares: $(ECO1_DIR)/eco.odb
 	$(OPENROAD_PYTHON) scripts/find_spares.py coverage $(ECO1_DIR)/eco.odb --limit 11 --free
 
-# The four-state reset simulation on the patched RTL and its synthesis, and the targets that signoff does not measure on
+# The four-state reset simulation on the patched RTL and its synthesis, as for the base, and the targets that signoff does not measure on
 # the ECO'd block.
 check-eco1-x: eco1-synth
 	XCHECK_WORK=build/checks/eco1_xcheck XCHECK_BENCH=$(ECO1_SRC)/tb/tkm_xcheck_tb.sv scripts/xcheck.sh rtl eco/design.json
 	XCHECK_WORK=build/checks/eco1_xcheck XCHECK_BENCH=$(ECO1_SRC)/tb/tkm_xcheck_tb.sv scripts/xcheck.sh netlist $(ECO1_DIR)/synth.v
-	XCHECK_WORK=build/checks/eco1_xcheck_final XCHECK_BENCH=$(ECO1_SRC)/tb/tkm_xcheck_tb.sv scripts/xcheck.sh netlist $(ECO1_DIR)/eco.v
 
 check-eco1-targets: $(ECO1_DIR)/eco.odb
 	$(OPENROAD_PYTHON) scripts/targets.py $(ECO1_DIR)/eco.odb --floorplan $(FLOW_OUT)/floorplan.odb --spef $(ECO1_DIR)/eco.spef --work build/checks/eco1_targets

@@ -59,7 +59,7 @@ the release commit. Figures of 1.3 come from r24 and figures of the 1.2 base fro
 | patched bench on the patched RTL, synthesized and ECO'd netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 items | r24 |
 | coverage and mutants of the patched RTL | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 28 of 30 and 18 of 20 (no mutant drawn in the new logic) | r24 |
 | abstract against 1.2's | size, pins and pin shapes equal | equal, 436 pins and 476 pin shapes (`make check-eco1-abstract`) | r24 (own check) |
-| four-state reset simulation | no unknown control output | none, in the patched RTL, its synthesis and the ECO'd netlist | r24 (own check) |
+| four-state reset simulation | no unknown control output | none, in the patched RTL and its synthesis (the routed netlist is not run: its tap and clock gate cells have no model in the check) | r24 (own check) |
 | committed views equal the built ones | all | 5 of 5 at each grade | r24 |
 
 ## Targets and results of the 1.2 base, `tkm_1200` (833 ps)
