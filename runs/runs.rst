@@ -351,5 +351,5 @@ Runs
      - 0
      - 8,814.8
      - 69,280
-     - see the record
+     - +260.7 (833 ps)
      - ``r23_r24_eco1_release_13.rst``

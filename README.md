@@ -20,8 +20,9 @@ is a clean clone whose build folder took r22's stages. Placement ran again for a
 database equal to r22's byte for byte, so the later stages kept r22's results by their content stamps, and the ECO ran
 on that base at b5a501e. `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at 6088779 gave SIGNOFF PASS for all four
 configurations: `tkm` and `tkm_1200` (the 1.2 base, 30 checks passed each) and `tkm_eco1` and `tkm_1200_eco1` (1.3, 31
-passed each). `signoff run --release` then gave SIGNOFF PASS for all four on the same build. The own checks passed at
-the release commit. Figures of 1.3 come from r24 and figures of the 1.2 base from r22 (r24 gives the same for the base).
+passed each). `signoff run --release` then gave SIGNOFF PASS for all four on the same build. The own checks of the base and of 1.3
+passed on that build after the patched reset bench was added (`make checks eco1-checks`, `runs/r23_r24_eco1_release_13.rst`).
+The commits after 6088779 change documents, records and own checks only, and CI passed on them. Figures of 1.3 come from r24 and figures of the 1.2 base from r22 (r24 gives the same for the base).
 
 ## Targets and results of release 1.3, `tkm_1200_eco1` (833 ps)
 
@@ -31,6 +32,8 @@ the release commit. Figures of 1.3 come from r24 and figures of the 1.2 base fro
 | setup at TT and FF | reported | +134.2 ps (TT), +169.3 ps (FF) | r24 |
 | hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +11.4 ps (FF), +23.4 ps (TT), +38.3 ps (SS); the patch's own paths +32.9 ps at FF | r24 |
 | `shift` mode at 10 ns | slack >= 0 | setup +195.7 ps (1.2: +255.0 ps, now a path through the patch's decode), hold +11.4 ps | r24 |
+| port registers from the register mean, `core_clk` | <= 41.65 ps | 29.9 ps (SS), 22.7 ps (TT), 18.5 ps (FF), 643 registers | r24 |
+| threshold loop, one cycle, no exception | slack >= 0 | +260.7 ps, 153 cells in 15.2 x 6.8 um, as 1.2 | r24 (own check) |
 | power on the workload at TT | within 1% of 1.2 (75.82 mW) | 75.82 mW: SRAMs 47.33 mW (estimate, typical-only model), logic 28.49 mW, leakage 1.13 mW | r24 |
 | static IR drop per rail | within 1% of 1.2, <= 2% | 1.44% (10.1 mV), as 1.2 | r24 |
 
@@ -53,6 +56,7 @@ the release commit. Figures of 1.3 come from r24 and figures of the 1.2 base fro
 | start database equal to the released 1.2 block | digest of every instance's master, place and orientation | PASS, 306,548 instances (`make eco1-start`) | r24 (own check) |
 | router violations | none after at most three attempts, no whole-block reroute | none, in one attempt (r23: DRT-1231 in the first, 15 violations after the second) | r23, r24 |
 | slew on drivers with new loads | Liberty and SDC | core reset leaf 111.3 ps (14 loads), worst 208.3 ps, limit 320 ps; signoff electrical clean | r24 |
+| spare cells used and left, distance to a group with a free spare | reported | 28 used, 1,052 left (and the 180 ties); every logic cell within 10.6 um of a group with a free spare | r24 (own check) |
 | netlist patch | spare kinds only, about 20 to 26 cells in three or four groups | 28 cells in five groups (8 NAND2, 8 NOR2, 3 INV, 4 AOI22, 3 OAI22, 1 XOR2, 1 DFFHQNx1) | r24 |
 | scan | full scan, all 8 chains | 8 of 8, the ERROR flop on chain 1 (1,103 flops) behind a scan mux of spares | r24 (own check) |
 | equivalence with the patched RTL's synthesis | proved | 6 of 6 items at each grade | r24 |
