@@ -472,17 +472,18 @@ kinds only and proved by equivalence with the reference synthesis. It names its 
 of the synthesized netlist are not stable, and lists each cell with its kind and pins.
 
 - Taps. The decode reads the QN pins of ``access_word``, ``access_write`` and ``access_wdata[2]``, so it sees inverted
-  bits, since every scan flop has QN only. The new request is rebuilt from the QN pins of ``u_req_sync.q`` and
-  ``ack`` and the core reset net with the fewest loads of those that reach ``u_regs``, as ``request_new`` of the RTL. The D pin of
-  ``hold_error`` gives the access's error. Read data goes in at the D pins of ``hold_rdata[10]`` and
-  ``hold_rdata[28]``, behind their old drivers.
+  bits, since every scan flop has QN only. The new request is rebuilt as ``request_new`` of the RTL, from the QN pins of
+  ``u_req_sync.q`` and ``ack`` and from the core reset net with the fewest loads of those that reach ``u_regs``, so that
+  the least wire is routed again (run r23 took the one with the most loads and left violations). The D pin of
+  ``hold_error`` gives the access's error. Read data goes in at the D pins of ``hold_rdata[10]`` and ``hold_rdata[28]``,
+  behind their old drivers.
 - Logic. Bits 8 to 1 of the word are decoded once and shared by the ``CTRL`` and ``STATUS`` terms. ERROR's next
   state is ``set | (core_reset_n & ERROR & ~clear)``, with ``set`` from the new request and ``hold_error``'s D, so a
   refused clear still sets it. A STATUS read can only find bit 28 at 0 in the old read data, so an XOR2 adds it, and bit
   10 takes ``status_read & ERROR`` by an AOI22 and an inverter.
 - Kinds. The patch has 28 cells: 8 NAND2, 8 NOR2, 3 INV, 4 AOI22, 3 OAI22, 1 XOR2 and the flop. Two AOI22 and two OAI22
   serve as NAND2 with both pairs tied, since a group holds only two NAND2. That is two above the plan's estimate of 20
-  to 26, because every decode input is inverted.
+  to 26, because every decode input is inverted, and run r24 placed it in five groups, not three or four.
 - Scan. The ERROR flop is a spare ``DFFHQNx1``, already a sink of the ``core_clk`` tree. An AOI22 in front of its D is
   the scan mux, with ``scan_en`` and its inverse from a spare inverter, and QN undoes the AOI22's inversion, so the flop
   passes its scan input on uninverted. ``flow/eco_plan.py`` puts it on the core_clk chain link where it adds the least
