@@ -4,13 +4,12 @@ export NUM_THREADS
 SIGNOFF_CONFIG := signoff/tkm.toml
 GRADE_CONFIG := signoff/tkm_1200.toml
 
-.PHONY: all ci ci-function ci-grade ci-eco1 ci-early signoff model cases clean-build grade-design
+.PHONY: all ci ci-function ci-grade ci-early signoff model cases clean-build grade-design
 
 all: place
 
 include flow/flow.mk
 include flow/eco.mk
-include flow/eco1.mk
 include scripts/checks.mk
 
 # FUNCTION
@@ -35,32 +34,17 @@ ci-grade:
 ci-early: build/tkm/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/tkm/place.odb --out build/ci/early
 
-# RELEASE 1.3
-# The patched copy's design files are written by scripts/grade_design.py, and both ECO configurations run the patched
-# bench on the patched RTL.
-ECO1_CONFIGS := signoff/tkm_eco1.toml signoff/tkm_1200_eco1.toml
-
-ci-eco1: eco1-sources
-	@mkdir -p build/ci
-	python3 scripts/grade_design.py --period-ns 0.941 --sources build/eco1/src --out build/ci/eco_design.json
-	cmp build/ci/eco_design.json eco/design.json
-	python3 scripts/grade_design.py --period-ns 0.833 --sources build/eco1/src --out build/ci/eco_design_1200.json
-	cmp build/ci/eco_design_1200.json eco/design_1200.json
-	signoff run signoff/tkm_eco1.toml --only lock,design,bench --out build/ci/eco1
-	signoff run signoff/tkm_1200_eco1.toml --only lock,design,bench --out build/ci/eco1_1200
-
-ci: ci-function ci-grade ci-eco1 check-slice check-xbar-mutant ci-flow ci-early
+ci: ci-function ci-grade check-slice check-xbar-mutant ci-flow ci-early
 
 # SIGN-OFF
-# The base of both grades and the ECO'd block of both grades are judged side by side, each run with SIGNOFF_JOBS jobs.
+# Both grades are judged side by side, each run with SIGNOFF_JOBS jobs.
 # The own checks run even when a signoff verdict fails, so that one run lists every miss. SIGNOFF_ARGS passes options
 # such as --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-SIGNOFF_RUNS := tkm:$(SIGNOFF_CONFIG) tkm_1200:$(GRADE_CONFIG) tkm_eco1:signoff/tkm_eco1.toml \
-  tkm_1200_eco1:signoff/tkm_1200_eco1.toml
+SIGNOFF_RUNS := tkm:$(SIGNOFF_CONFIG) tkm_1200:$(GRADE_CONFIG)
 
-signoff: final views eco1-synth eco1-views
+signoff: final views
 	@mkdir -p build/signoff
 	status=0; runs=""; \
 	for entry in $(SIGNOFF_RUNS); do \
@@ -71,5 +55,4 @@ signoff: final views eco1-synth eco1-views
 	for run in $$runs; do wait $${run#*:} || { status=1; echo "signoff of $${run%%:*} failed"; }; done; \
 	for entry in $(SIGNOFF_RUNS); do tail -n 4 build/signoff/$${entry%%:*}.log; done; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	exit $$status

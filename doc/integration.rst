@@ -7,40 +7,10 @@ for each grade Liberty timing models at SS and FF and the SDC of each mode. ``ma
 checkout into ``build/views/``. The abstract, the models and the SDCs are also committed in ``views/``, and every sign-off
 run of either grade compares the built copies with them.
 
-There are two parts. Release 1.2 is the base layout. Release 1.3 is the same base layers with a metal-only ECO that adds
-the ERROR bit, CLEAR_ERROR and REVISION (``interface.rst``). Its rerouted nets change the abstract's obstructions and the
-timing near the register file, so 1.3 has its own views, built by ``make eco1-views`` into ``build/eco1/views/``. The
-pins, their shapes, the outline and the ports are the same on both parts (``make check-eco1-abstract``). The top must
-take the views of the part that it places:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 41 41
-
-   * - view
-     - release 1.2
-     - release 1.3
-   * - abstract
-     - ``views/tkm.lef``
-     - ``views/tkm_eco1.lef``
-   * - models at 941 ps
-     - ``views/tkm_ss.lib``, ``views/tkm_ff.lib``
-     - ``views/tkm_eco1_ss.lib``, ``views/tkm_eco1_ff.lib``
-   * - models at 833 ps
-     - ``views/tkm_1200_ss.lib``, ``views/tkm_1200_ff.lib``
-     - ``views/tkm_1200_eco1_ss.lib``, ``views/tkm_1200_eco1_ff.lib``
-   * - mode constraints
-     - ``views/tkm_func.sdc``, ``views/tkm_shift.sdc`` and the ``tkm_1200_`` pair
-     - ``views/tkm_eco1_func.sdc``, ``views/tkm_eco1_shift.sdc`` and the ``tkm_1200_eco1_`` pair
-   * - GDS, netlist, SPEF (built only)
-     - ``build/views/tkm.gds``, ``tkm.v``, ``tkm.spef``
-     - ``build/eco1/views/tkm_eco1.gds``, ``tkm.v``, ``tkm.spef``
-   * - sign-off configurations
-     - ``signoff/tkm.toml``, ``signoff/tkm_1200.toml``
-     - ``signoff/tkm_eco1.toml``, ``signoff/tkm_1200_eco1.toml``
-
-The figures of the 1.2 part below come from run r22, and those of 1.3 from run r24, which rebuilt the base from the same
-sources (its placement database equal to r22's byte for byte) and made the ECO on it.
+Release 1.3 (tag ``v1.3``) is the 1.2 base layers with a metal-only ECO that added the ERROR bit, CLEAR_ERROR and
+REVISION (``interface.rst``), with its own abstract, models and mode constraints (``views/tkm_eco1*`` on that tag).
+Release 1.4 is a new layout with the function of 1.3 and the same outline, pins and pin shapes. Until its views are
+committed, ``views/`` holds those of the 1.2 layout (run r22), and the figures below are r22's.
 
 Views
 -----
@@ -344,11 +314,6 @@ and so are the block's columns with either grade's SDC, to 0.1 ps.
      - 245.7
      - 258.6
 
-The 1.3 part's models (``make eco1-views-arcs`` on run r24) and the ECO'd block's own timing give every entry of this
-table as on 1.2, at both grades and to 0.1 ps, since the patch lies on no path of these ports. A comparison of every number in
-the models of the two parts (delays in ps, capacitances in fF) finds the largest difference at ``apb_pready``, 3.7 at SS
-and 1.7 at FF, and at most 0.8 on the ``post_*`` ports, at both grades.
-
 Spare cells and ECOs
 --------------------
 
@@ -362,7 +327,7 @@ rows about 4 um long and holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, o
 - Names give the grid place and the kind, ``spare_<column>_<row>_<kind><n>`` (for example ``spare_7_2_buf0``), and the
   tie nets are ``spare_<column>_<row>_lo`` and ``_hi``. The NAND2 and AOI22 inputs are tied high, every other input low.
 - Outputs are open. The flops' clock pins are sinks of the ``core_clk`` tree, their D is tied low, and they are on no scan
-  chain. A spare flop that an ECO uses joins a chain through a scan mux of spares, as the ERROR flop of 1.3 does.
+  chain. A spare flop that an ECO uses joins a chain through a scan mux of spares.
 - Every spare and tie net is fixed and do-not-touch. An ECO clears that on what it uses.
 
 ``scripts/find_spares.py`` lists the free spares of one kind nearest a point or an instance, with their places and
@@ -376,11 +341,8 @@ the final block, routes only the nets that it touched with an incremental global
 and times it, and stops rather than move a cell or route the whole block. ``signoff/tkm_1200_rehearsal.toml`` signs the
 result with a frozen section that keeps the base layers, pins and outline of the start block.
 
-Release 1.3 is the first functional ECO on this base (``make eco1``, ``doc/spec.rst``, Release 1.3). It uses 28 spares
-in five groups at the register file's corner, ``spare_0_6``, ``spare_0_7``, ``spare_1_6``, ``spare_1_7`` and
-``spare_2_7``, with the flop ``spare_1_7_dff1`` holding ERROR. The start database is held to the digest of the 1.2 block
-(``eco/base_r22.digest``), and no cell is added, moved, removed or resized. ``make check-eco1-spares`` lists the spares
-used and left on the ECO'd block and the distance from every logic cell to a group that still has a free spare.
+Release 1.3 used 28 spares in five groups at the register file's corner, with the flop ``spare_1_7_dff1`` holding ERROR
+(tag ``v1.3``). From 1.4 on, ERROR is a register of the RTL and every spare is free again.
 
 Test
 ----
@@ -388,9 +350,6 @@ Test
 - Eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 is clocked by ``apb_clk``, the others by ``core_clk``.
   Each stage inverts, since the scan flop has only an inverted output. The seven ``core_clk`` chains hold 1,102 or 1,103 flops each
   and the ``apb_clk`` chain 81, 7,798 in all (run r22). The spare flops are on no chain.
-- On 1.3, chain 1 holds one flop more, 1,103, since the ERROR flop ``spare_1_7_dff1`` sits between
-  ``u_aligner.posting_count[7]`` and ``u_regs.hold_rdata[0]`` behind the scan mux ``spare_1_6_aoi0``. That stage does not
-  invert, so chain 1 inverts as an even chain of 1,102 stages would (run r24).
 - Shift mode: ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns. ``test_mode`` opens every clock gate.
 - Both resets must be inactive while shifting.
 

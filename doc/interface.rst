@@ -125,7 +125,7 @@ Registers
 ---------
 
 Byte addresses on ``apb_paddr``. Bits 1:0 of the address are ignored. Every register resets to 0 on ``core_rst_n``, apart
-from the constant REVISION field. The table is that of release 1.3. The 1.2 part differs as listed under `Release 1.2 part`_.
+from the constant REVISION field. The table is that of releases 1.3 and 1.4. The 1.2 part differs as listed under `Release 1.2 part`_.
 
 .. list-table::
    :header-rows: 1

@@ -447,106 +447,15 @@ placement (``flow/spares.py``), so that neither step sees them.
 Signoff compares the final netlist with the synthesized one register by register. The spare flops have no twin there,
 and their D is constant. Hold, power and the structure checks see the spares like any other cell.
 
-Release 1.3, metal-only ECO
----------------------------
+Earlier releases
+----------------
 
-Release 1.3 adds the ERROR bit, CLEAR_ERROR and REVISION of ``interface.rst`` to the 1.2 layout by a change of metal
-and vias only. Every cell of 1.2 keeps its master, place and orientation, fill included, and the pins and the outline
-stay. One ECO'd layout is signed at both grades. The 1.2 sources and flow stay as they are, so ``make`` still builds
-the base, and ``tkm`` and ``tkm_1200`` keep signing it.
-
-The RTL change is ``eco/tkm_regs.patch`` and the bench change ``eco/tkm_tb.patch``. ``make eco1-sources`` applies both
-to a copy in ``build/eco1/src``, and ``make eco1-synth`` synthesizes the copy's RTL with the base's script. That
-netlist is the reference for the ECO'd block's equivalence. In the register file, ERROR is one register:
-
-- It is set when a new request is answered with an error, which is exactly when ``hold_error`` loads a 1.
-- It is cleared by an accepted write of ``CTRL`` with bit 2, and by the core reset. A refused write sets it, so a
-  CLEAR_ERROR in a refused START leaves it set.
-- ``STATUS`` reads it in bit 10 and reads 1 in bit 28.
-
-Netlist patch
-~~~~~~~~~~~~~
-
-No tool computes a functional patch from the RTL, so the patch is written by hand in ``eco/tkm_error.eco`` on spare
-kinds only and proved by equivalence with the reference synthesis. It names its taps by register, since the net names
-of the synthesized netlist are not stable, and lists each cell with its kind and pins.
-
-- Taps. The decode reads the QN pins of ``access_word``, ``access_write`` and ``access_wdata[2]``, so it sees inverted
-  bits, since every scan flop has QN only. The new request is rebuilt as ``request_new`` of the RTL, from the QN pins of
-  ``u_req_sync.q`` and ``ack`` and from the core reset net with the fewest loads of those that reach ``u_regs``, so that
-  the least wire is routed again (run r23 took the one with the most loads and left violations). The D pin of
-  ``hold_error`` gives the access's error. Read data goes in at the D pins of ``hold_rdata[10]`` and ``hold_rdata[28]``,
-  behind their old drivers.
-- Logic. Bits 8 to 1 of the word are decoded once and shared by the ``CTRL`` and ``STATUS`` terms. ERROR's next
-  state is ``set | (core_reset_n & ERROR & ~clear)``, with ``set`` from the new request and ``hold_error``'s D, so a
-  refused clear still sets it. A STATUS read can only find bit 28 at 0 in the old read data, so an XOR2 adds it, and bit
-  10 takes ``status_read & ERROR`` by an AOI22 and an inverter.
-- Kinds. The patch has 28 cells: 8 NAND2, 8 NOR2, 3 INV, 4 AOI22, 3 OAI22, 1 XOR2 and the flop. Two AOI22 and two OAI22
-  serve as NAND2 with both pairs tied, since a group holds only two NAND2. That is two above the plan's estimate of 20
-  to 26, because every decode input is inverted, and run r24 placed it in five groups, not three or four.
-- Scan. The ERROR flop is a spare ``DFFHQNx1``, already a sink of the ``core_clk`` tree. An AOI22 in front of its D is
-  the scan mux, with ``scan_en`` and its inverse from a spare inverter, and QN undoes the AOI22's inversion, so the flop
-  passes its scan input on uninverted. ``flow/eco_plan.py`` puts it on the core_clk chain link where it adds the least
-  wire, and writes the chain record with that chain one flop longer. ``scripts/scan_shift.py`` traces such a mux flop
-  and shifts through all 8 chains.
-- Spares. ``flow/eco_plan.py`` places each cell at the mean of its taps and neighbours and takes the nearest free spare
-  of its kind with ``scripts/find_spares.py assign``. The plan lists every connection and every net whose pins change.
-
-ECO flow
-~~~~~~~~
-
-``make eco1`` runs these steps on the final block:
-
-1. ``scripts/base_digest.py check`` holds the start database to ``eco/base_r22.digest``, the digest of the released
-   1.2 block (every instance's master, place and orientation), since ``[frozen]`` compares only with the base rebuilt
-   in the same run.
-2. ``flow/eco_plan.py`` writes the plan.
-3. ``flow/eco1.tcl`` reads the final block with its own extraction, applies the plan inside an incremental global
-   route, and reports the patch's timing on global-route parasitics (``make eco1-judge`` stops there). The touched nets
-   lose their wires and are routed again (``flow/eco_route.tcl``). If the router stops with DRT-1231 on a pin, the nets
-   that it names lose their wires too, with at most three attempts in all, and each retry's nets are recorded. The
-   whole block is never routed again. The step fails on a moved, added, removed or resized cell, a router violation or
-   an antenna violation, then extracts and times the block.
-4. ``make eco1-gds`` streams the GDS and draws the register file's corner with the used spares marked, and
-   ``make eco1-views`` writes the abstract, models and mode constraints of both grades.
-
-Timing and hold are repaired only with spares, as repeaters or delays, and with routing. No cell changes Vt, since a
-Vt swap changes the base layers, so the SLVT stage does not run on the ECO'd block.
-
-ECO targets
-~~~~~~~~~~~
-
-The locked limits of both grades hold as for 1.2. The ECO adds these targets of its own:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - target
-     - measured by
-   * - ``[frozen]`` base layers, pins and outline unchanged, cells added, removed, moved and resized 0
-     - signoff ``frozen`` in ``tkm_eco1`` and ``tkm_1200_eco1``, and the ECO step's own placement record
-   * - start database equal to the released 1.2 base
-     - ``make eco1-start`` (``scripts/base_digest.py``)
-   * - no router violation after at most three attempts, no whole-block reroute
-     - the ECO step's change report
-   * - setup at 833 ps at SS at least 0, aim +10 ps, and at 941 ps at least 0
-     - signoff ``timing``
-   * - hold at FF, TT and SS in both modes at least 0, aim +10 ps
-     - signoff ``timing``
-   * - slew on every driver that got new loads, the core reset leaf first
-     - the ECO step's slew report and signoff ``electrical``
-   * - scan shift through all 8 chains of the ECO'd block
-     - ``make check-eco1-scan``
-   * - equivalence with the patched RTL's synthesis, the patched bench on RTL, synthesized and ECO'd netlists,
-       coverage and mutants at signoff's bars
-     - signoff ``equiv``, ``bench``, ``gatesim``, ``coverage``, ``mutants``
-   * - power at TT on the workload and IR drop within 1% of r22
-     - signoff ``power`` and ``ir``
-   * - abstract equal to 1.2's on size, pins and pin shapes
-     - ``make check-eco1-abstract`` (``scripts/compare_abstract.py``)
-   * - spare cells used and left, every logic cell's distance to a group with a free spare
-     - ``make check-eco1-spares``
+Release 1.3 (tag ``v1.3``, run r24) added the ERROR bit, CLEAR_ERROR and REVISION of ``interface.rst`` to the 1.2
+layout (tag ``v1.2``, run r22) by a change of metal and vias only, with 28 spare cells. Its RTL and bench patches, the
+netlist patch, the ECO planner and script and their configurations stay on that tag, which builds it, and its
+sign-off stands in ``runs/r23_r24_eco1_release_13.rst``. From 1.4 on, that function is part of ``rtl/`` and ``tb/``.
+ERROR is an ordinary scan flop of the register file, and the spares that 1.3 used are spares again. The locked bench
+is the 1.3 bench, so a tag before 1.4 no longer passes the lock check of today's limits.
 
 Budgets
 -------

@@ -3,8 +3,7 @@ design = "design.json"
 patience = 4
 
 # FURTHER BENCH RUNS
-# The locked 1.2 bench, on the base only. One run starts from random register and memory values, and one holds the
-# clock gates open with test_mode.
+# One run starts from random register and memory values, and one holds the clock gates open with test_mode.
 [[extra_bench]]
 top = "tkm_tb"
 files = ["tb/tkm_tb.sv"]

@@ -14,15 +14,14 @@ cell groups (white), and the monitor keep-out (grey). The routed layout of 1.3 i
 register file's corner with the spares that 1.3 uses in `runs/r24_eco_corner.png`.
 
 **Status: Release 1.3 (tag v1.3) is the release: the 1.2 layout with a metal-only ECO that adds the sticky ERROR bit
-(STATUS bit 10), CLEAR_ERROR (CTRL bit 2) and REVISION (STATUS bits 31:28, 1), signed off at both grades. The 1.2 base
-(tag v1.2) stays buildable and signed, and releases 1.1 and 1.0 stay buildable from their tags v1.1 and v1.0.** Run r24
-is a clean clone whose build folder took r22's stages. Placement ran again for a changed picture script and gave a
-database equal to r22's byte for byte, so the later stages kept r22's results by their content stamps, and the ECO ran
-on that base at b5a501e. `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at 6088779 gave SIGNOFF PASS for all four
-configurations: `tkm` and `tkm_1200` (the 1.2 base, 30 checks passed each) and `tkm_eco1` and `tkm_1200_eco1` (1.3, 31
-passed each). `signoff run --release` then gave SIGNOFF PASS for all four on the same build. The own checks of the base and of 1.3
-passed on that build after the patched reset bench was added (`make checks eco1-checks`, `runs/r23_r24_eco1_release_13.rst`).
-The commits after 6088779 change documents, records and own checks only, and CI passed on them. Figures of 1.3 come from r24 and figures of the 1.2 base from r22 (r24 gives the same for the base).
+(STATUS bit 10), CLEAR_ERROR (CTRL bit 2) and REVISION (STATUS bits 31:28, 1), signed off at both grades (run r24).
+Main holds the start of release 1.4, a new layout with the function of 1.3 that takes power and area out of the logic.
+It is not signed off yet.** On main the 1.3 function is part of `rtl/` and `tb/`, and the locked bench is the 1.3
+bench, so the ECO patches, the netlist patch, the ECO planner and its configurations have left main. Release 1.3 builds
+from its tag v1.3, and releases 1.2, 1.1 and 1.0 from v1.2, v1.1 and v1.0, and their sign-off stands in their run
+records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures of the
+tables below are those of the releases and name their runs: 1.3 from r24 (the ECO run at b5a501e, `make signoff
+--record` at 6088779, SIGNOFF PASS with `--record` and `--release`), the 1.2 base from r22.
 
 ## Targets and results of release 1.3, `tkm_1200_eco1` (833 ps)
 
@@ -48,7 +47,7 @@ The commits after 6088779 change documents, records and own checks only, and CI 
 | power on the workload at TT | within 1% of 1.2 (70.09 mW) | 70.09 mW: SRAMs 44.63 mW (estimate), logic 25.46 mW | r24 |
 | static IR drop per rail | within 1% of 1.2, <= 2% | 1.36% (9.5 mV), as 1.2 | r24 |
 
-## Targets of the ECO, both grades
+## Targets of the 1.3 ECO, both grades (commands on tag v1.3)
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -132,9 +131,9 @@ netlist and the parasitics, and each has its own timing models and mode constrai
 | timing models, SS and FF | `tkm_ss.lib`, `tkm_ff.lib` (941 ps), `tkm_1200_ss.lib`, `tkm_1200_ff.lib` (833 ps) | `views/` |
 | mode constraints | `tkm_func.sdc`, `tkm_shift.sdc` (941 ps), `tkm_1200_func.sdc`, `tkm_1200_shift.sdc` (833 ps) | `views/` |
 
-Release 1.3 has its own views, built by `make eco1-views` into `build/eco1/views/` and committed as `views/tkm_eco1.lef`,
-`views/tkm_eco1_*` (941 ps) and `views/tkm_1200_eco1_*` (833 ps); the ECO'd GDS, netlist and SPEF are only built. The
-integration notes say which views go with which part.
+The committed views are those of the 1.2 layout until the views of 1.4 are built and committed. The views of 1.3
+(`views/tkm_eco1.lef`, `views/tkm_eco1_*`, `views/tkm_1200_eco1_*`) are on its tag. The integration notes say which views
+go with which part.
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
 every sign-off run of either grade. `make views-update` copies a new build into `views/`, and `make views-arcs` compares
@@ -151,24 +150,21 @@ written up for it was not made (`runs/a0_a1_layout_at_833.rst`). The frozen outl
 core of 174.096 x 116.640 um. The monitor keep-out is reserved at x 31.223 to 75.827 um and y 40.320 to 80.640 um in block
 coordinates. Release 1.2 blocks x 31.158 to 75.924 um and y 40.230 to 80.730 um, a site further out at west and east
 than 1.1, so that a via on the nearest M3 track outside lands clear of the blockage (`doc/spec.rst`, Keep-out edge).
-Release 1.2 changes no RTL. Release 1.3 changes the register file by `eco/tkm_regs.patch`, which make applies to a copy
-in `build/eco1/src` with the bench patches `eco/tkm_tb.patch` and `eco/tkm_xcheck_tb.patch`. The copy's RTL,
-synthesized with the base's script, is the reference of the ECO'd block's equivalence. `rtl/` and `tb/` stay those of
-1.2, so make still builds the base.
+Release 1.2 changes no RTL. Release 1.3 changed the register file by a patch that make applied to a copy (tag v1.3).
+On main that change is part of `rtl/tkm_regs.sv`, and `tb/` holds the 1.3 bench of the lock.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `tkm` (release 1.2) |
-| `eco/` | release 1.3: RTL and bench patches, the netlist patch `tkm_error.eco`, the design files of the patched copy, the digest of the 1.2 block |
+| `rtl/` | SystemVerilog, one module per file, top `tkm` (function of release 1.3) |
 | `tb/` | self-checking testbench `tkm_tb`, simulation models of the SRAM and two kit cells, benches of the own checks |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, planted faults in `faults/` |
 | `constraints/` | SDC of the `func` and `shift` modes, with the `core_clk` period from `CORE_PERIOD_PS` |
-| `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, spare cells, placement, SLVT pass, clock tree, routing, ECO, routed hold step, views, metal-only ECO rehearsal, the ECO of 1.3 with its planner) |
-| `scripts/` | own checks: floorplan, abstract, scan shift (with a mux flop), four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade, spare finder, assignment and coverage, the crossbar mutant proof, the base digest, the abstract comparison |
-| `signoff/` | sign-off configurations of the 1.2 base at both grades (`tkm.toml`, `tkm_1200.toml`), of release 1.3 (`tkm_eco1.toml`, `tkm_1200_eco1.toml`), all on `tkm_common.toml`, of the ECO rehearsal (`tkm_1200_rehearsal.toml`), locked limits and feed points |
+| `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, spare cells, placement, SLVT pass, clock tree, routing, ECO, routed hold step, views, metal-only ECO rehearsal) |
+| `scripts/` | own checks: floorplan, abstract, scan shift (with a mux flop), four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade, spare finder, assignment and coverage, the crossbar mutant proof, the abstract comparison |
+| `signoff/` | sign-off configurations of both grades (`tkm.toml`, `tkm_1200.toml`) on `tkm_common.toml`, of the ECO rehearsal (`tkm_1200_rehearsal.toml`), locked limits and feed points |
 | `views/` | committed hand-off views (generated by `make views`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
@@ -186,9 +182,8 @@ Test command (CI runs exactly this):
     make ci
 
 It runs `signoff run signoff/tkm.toml --only lock,design,bench,mutants,coverage`, the lock and design checks of
-`tkm_1200` with a check that `design_1200.json` matches its generator, the patches of 1.3 applied to a copy with
-`signoff run --only lock,design,bench` of `tkm_eco1` and `tkm_1200_eco1` and a check of their design files' generator,
-the result slice's bench, the crossbar mutant proof,
+`tkm_1200` with a check that `design_1200.json` matches its generator, the result slice's bench, the crossbar mutant
+proof,
 the flow through placement with the floorplan and spare coverage checks, and `signoff run --early` on the placed
 database.
 
@@ -196,12 +191,7 @@ database.
     make final          # clock tree, routing, ECO, routed hold step, ECO after it, fill, GDS
     make views          # hand-off views of both grades in build/views, with the abstract check
     make views-update   # copy the built views into views/
-    make eco1-sources   # release 1.3: the patched copy of rtl/ and tb/ in build/eco1/src
-    make eco1-judge     # the 1.3 patch wired and timed at global route, before detailed routing
-    make eco1           # the 1.3 metal-only ECO on the final block (start check, plan, route, extraction)
-    make eco1-views     # GDS, pictures and views of the ECO'd block at both grades in build/eco1/views
-    make eco1-checks    # own checks of 1.3: scan shift, abstract comparison, spares, four-state reset, targets
-    make signoff        # sign-off of the base and of 1.3 at both grades, and every own check
+    make signoff        # sign-off of both grades, and every own check
     make eco-rehearsal  # metal-only ECO rehearsal on a copy of the final block, with its sign-off run
     make cases          # regenerate tests/cases from the model
 
@@ -211,6 +201,10 @@ a database and is redone only when the content of its inputs changes. `NUM_THREA
 ## Closed and open
 
 Closed:
+
+- The 1.3 function is folded into `rtl/` and `tb/`: the RTL patch and both bench patches applied, the locked bench equal
+  to r24's patched copy byte for byte, the patches, netlist patch, ECO planner, base digest and ECO configurations
+  removed from main. CI runs lock, design, bench, mutants and coverage on the folded RTL.
 
 - Release 1.3, a functional metal-only ECO on the 1.2 base layers: the sticky ERROR bit, set by every access that the
   core answers with an error and cleared by CLEAR_ERROR or the core reset but not by START, and REVISION 1. The netlist
