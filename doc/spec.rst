@@ -447,6 +447,231 @@ placement (``flow/spares.py``), so that neither step sees them.
 Signoff compares the final netlist with the synthesized one register by register. The spare flops have no twin there,
 and their D is constant. Hold, power and the structure checks see the spares like any other cell.
 
+Release 1.4, power and area recovery
+------------------------------------
+
+Release 1.4 is a second layout with the function of 1.3, the same outline, pins and pin shapes, keep-out, layers,
+power grid, constraints and spare grid, signed at both grades. It takes power and area out of the logic, since the
+processor carries 32 of these blocks. We measured r22's block first, as r24 rebuilt it (its placement equal to r22's
+byte for byte, its later stages r22's own databases), and worked down the largest shares.
+
+Power by group
+~~~~~~~~~~~~~~
+
+On the workload at TT at 833 ps, from the sign-off run of r22's block at 6088779 (``tkm_1200``), split by
+``scripts/power_groups.py`` (``make report-power``). The tree is every cell that ``core_clk`` or ``apb_clk`` reaches through buffers,
+inverters and clock gates (1,951 cells). A flop's clock-pin share is its power with every pin but the clock held
+still, taken with OpenSTA on the same database, parasitics and activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - mW
+     - share of the logic
+   * - tree buffers and clock gates
+     - 10.72
+     - 37.6%
+   * - clock pins of flops
+     - 8.10
+     - 28.4%
+   * - flop data
+     - 2.54
+     - 8.9%
+   * - combinational logic
+     - 5.75
+     - 20.2%
+   * - hold cells
+     - 1.02
+     - 3.6%
+   * - spares
+     - 0.26
+     - 0.9%
+   * - leakage of the logic
+     - 0.10
+     - 0.4%
+   * - logic in all
+     - 28.49
+     - 100%
+   * - SRAMs, Liberty model and leakage (estimate)
+     - 31.33
+     -
+   * - SRAMs, 2 mW a macro assumed (estimate)
+     - 16.00
+     -
+   * - block
+     - 75.82
+     -
+
+The tree and the clock pins take two thirds of the logic. Only the sorter array's 1,152 flops and the 83 ``apb_clk``
+flops ran on a gated or slower clock. A free-running flop of the sweep FIFO took 1.45 uW without its share of the
+tree, a gated sorter flop 0.06 uW. The largest free-running groups load rarely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 15
+
+   * - registers (all banks)
+     - flops
+     - data toggles a cycle
+     - mW
+   * - ``u_bank.fifo_scores``, ``fifo_tag`` (sweep FIFO)
+     - 1,616
+     - 0.01
+     - 2.35
+   * - ``u_bank.word_valid``
+     - 1,024
+     - 0.002
+     - 1.42
+   * - ``u_prune.group_score``, ``group_tag``
+     - 404
+     - 0.04
+     - 0.64
+   * - ``u_ingress.lane_data``, ``skid_data`` (port registers)
+     - 512
+     - 0.10
+     - 0.84
+
+Cells by cause
+~~~~~~~~~~~~~~
+
+``scripts/cell_causes.py`` (``make report-cells``) counts each stage's database of r22 as signoff counts placed cells (every instance but
+fill, well taps and the SRAMs), so that the rows sum to the final block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - cause
+     - stage
+     - cells
+     - area um2
+   * - synthesized netlist
+     - synthesis
+     - 60,069
+     - 7,223.7
+   * - scan flops swapped in (area only)
+     - floorplan
+     - 0
+     - +568.5
+   * - synthesis buffers removed
+     - placement
+     - -6,561
+     - -509.0
+   * - spare groups (1,080 cells and 180 ties)
+     - placement
+     - +1,260
+     - +150.9
+   * - repair in global placement
+     - placement
+     - +2,948
+     - +347.6
+   * - port buffers
+     - placement
+     - +428
+     - +43.7
+   * - other placement changes (ties, repair, sizes)
+     - placement
+     - +23
+     - +7.5
+   * - clock tree buffers
+     - tree
+     - +1,920
+     - +296.6
+   * - port balance buffers
+     - tree
+     - +14
+     - +1.4
+   * - hold cells on functional paths
+     - tree
+     - +4,918
+     - +358.5
+   * - hold cells on shift paths
+     - tree
+     - +4,029
+     - +293.7
+   * - sizes and repair
+     - tree
+     - -1
+     - +7.4
+   * - hold cells on shift and functional paths
+     - global route
+     - +185
+     - +13.4
+   * - design and timing repair, sizes
+     - global route
+     - +43
+     - +10.5
+   * - routed hold step
+     - route
+     - +5
+     - +0.4
+   * - final block
+     -
+     - 69,280
+     - 8,814.8
+
+The placed block holds 58,167 cells, so 11,113 were added after the placement stage, 9,137 of them hold cells, all
+``BUFx2``, the only buffer that the platform leaves to hold repair. On the shift paths, 3,911 of 7,790 scan links join
+flops on different clock leaves and carry 0.78 hold cells a link, against 0.38 within one leaf.
+
+Hold loss to routing
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_loss.tcl`` (``make report-hold-loss``) times every endpoint at FF alone with the sign-off constraints on the tree stage's database
+(placement estimates, clock wires on M5), on the global-route stage's (a fresh global route, since the stage's guides
+give no parasitics back) and on the routed block before the hold step (extracted). The loss is the stage's slack less
+the routed one. Near the margin means at most 10 ps above the stage's margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 10 8 8 8 8
+
+   * - paths
+     - stage
+     - endpoints
+     - count
+     - mean
+     - p90
+     - p99
+     - max
+   * - functional
+     - tree
+     - near the margin
+     - 1,996
+     - -0.6
+     - 1.4
+     - 11.3
+     - 18.8
+   * - functional
+     - global route
+     - near the margin
+     - 1,797
+     - 1.8
+     - 6.6
+     - 10.1
+     - 11.4
+   * - shift
+     - tree
+     - near the margin
+     - 6,192
+     - -0.2
+     - 0.7
+     - 2.8
+     - 15.1
+   * - shift
+     - global route
+     - near the margin
+     - 5,331
+     - 0.7
+     - 1.5
+     - 3.9
+     - 10.6
+
+Every functional endpoint stood at 14.4 ps or more at route, and five shift endpoints below 11 ps, the five cells of
+the routed hold step. The last repair before routing is the global-route stage's, so its loss sets the margins.
+
 Earlier releases
 ----------------
 

@@ -37,3 +37,41 @@ check-xbar-mutant:
 	python3 scripts/prove_xbar_mutant.py --mutant low --work build/checks/xbar_mutant/low; test $$? -eq 1
 
 checks: check-scan check-x check-targets check-slice check-xbar-mutant
+
+# MEASUREMENTS
+# Power by group from a sign-off run's own tables, the cells of each stage by cause, and the hold that each stage
+# loses to the routed block before the hold step, at FF with the sign-off constraints. The sign-off run's copies of
+# the sequential views give every SI pin a hold check in shift mode.
+MEASURE_SIGNOFF ?= build/signoff/tkm_1200
+MEASURE_DIR ?= build/measure
+MEASURE_LIBERTY := $(MEASURE_SIGNOFF)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: report-power report-cells report-hold-loss
+
+report-power:
+	@mkdir -p $(MEASURE_DIR)/power
+	openroad -python -exit scripts/power_groups.py --instances $(MEASURE_SIGNOFF)/power/instances.tsv \
+	  --power-script $(MEASURE_SIGNOFF)/power/power.tcl --ports $(MEASURE_SIGNOFF)/power/ports.sdc \
+	  --activity $(MEASURE_SIGNOFF)/activity/activity.tcl --database $(MEASURE_SIGNOFF)/layout/final.odb \
+	  --spef $(MEASURE_SIGNOFF)/parasitics/TT.spef --work $(MEASURE_DIR)/power | tee $(MEASURE_DIR)/power.txt
+
+report-cells:
+	@mkdir -p $(MEASURE_DIR)
+	openroad -python -exit scripts/cell_causes.py --synth $(FLOW_OUT)/synth.v --flow $(FLOW_BUILD) \
+	  --place $(FLOW_OUT)/place.odb --final $(FLOW_OUT)/final.odb | tee $(MEASURE_DIR)/cells.txt
+
+HOLD_LOSS_RUNS := cts:$(FLOW_BUILD)/6_cts.odb: grt:$(FLOW_BUILD)/7_grt.odb: route:$(FLOW_BUILD)/8_route.odb:$(FLOW_BUILD)/8_route.spef
+
+report-hold-loss:
+	@mkdir -p $(MEASURE_DIR)/hold
+	@for run in $(HOLD_LOSS_RUNS); do \
+	  stage=$${run%%:*}; rest=$${run#*:}; database=$${rest%%:*}; spef=$${rest#*:}; \
+	  for mode in func shift; do \
+	    env SEQ_LIBERTY_DIR=$(MEASURE_LIBERTY) STAGE=$$stage MODE=$$mode STAGE_DB=$$database STAGE_SPEF=$$spef \
+	      OUTPUT=$(MEASURE_DIR)/hold/hold_$${stage}_$$mode.txt CORE_PERIOD_PS=833 \
+	      openroad -exit -no_init -no_splash scripts/hold_loss.tcl > $(MEASURE_DIR)/hold/hold_$${stage}_$$mode.log 2>&1 \
+	      || { echo "hold loss: $$stage $$mode failed"; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/hold_loss.py $(MEASURE_DIR)/hold --func-margin $(HOLD_MARGIN_PS) --shift-margin $(SCAN_HOLD_MARGIN_PS) \
+	  | tee $(MEASURE_DIR)/hold_loss.txt
