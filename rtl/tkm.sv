@@ -314,6 +314,7 @@ module tkm #(
   tkm_prune u_prune (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
+    .test_mode       (test_mode),
     .flush           (flush),
     .sweep_valid     (sweep_valid),
     .sweep_scores    (sweep_scores),

@@ -208,17 +208,40 @@ module tkm_bank (
   end
 
   // VALID FLOPS
-  // The sweep and the accumulation work on different halves, so a set and a clear never meet on one word.
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 128; w++) begin
-      if (!reset_n || flush) begin
-        word_valid[w] <= 1'b0;
-      end else if (read_valid && write_address == 7'(w)) begin
-        word_valid[w] <= 1'b1;
-      end else if (sweep_advance && sweep_address == 7'(w)) begin
-        word_valid[w] <= 1'b0;
+  // The sweep and the accumulation work on different halves, so a set and a clear never meet on one word. Each group
+  // of 16 flops has its own clock gate, open only when a write or the sweep reaches the group, or for the clear.
+  logic [7:0] valid_group_enable;
+  logic [7:0] valid_group_clk;
+  logic       valid_gate_test;
+
+  assign valid_gate_test = test_mode;
+
+  for (genvar g = 0; g < 8; g++) begin : g_valid_group
+    assign valid_group_enable[g] = ~reset_n | flush | (read_valid & (write_address[6:4] == 3'(g)))
+                                 | (sweep_advance & (sweep_address[6:4] == 3'(g)));
+
+    tkm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_group_enable[g]),
+      .test_enable (valid_gate_test),
+      .gated_clk   (valid_group_clk[g])
+    );
+
+    logic [15:0] group_valid;
+
+    always_ff @(posedge valid_group_clk[g]) begin
+      for (int w = 0; w < 16; w++) begin
+        if (!reset_n || flush) begin
+          group_valid[w] <= 1'b0;
+        end else if (read_valid && write_address == 7'(16 * g + w)) begin
+          group_valid[w] <= 1'b1;
+        end else if (sweep_advance && sweep_address == 7'(16 * g + w)) begin
+          group_valid[w] <= 1'b0;
+        end
       end
     end
+
+    assign word_valid[16 * g +: 16] = group_valid;
   end
 
   // SRAM
@@ -266,11 +289,35 @@ module tkm_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      fifo_scores[fifo_write_pointer] <= stage_zero ? '0 : stored_scores;
-      fifo_tag[fifo_write_pointer] <= stage_tag;
+  // Each entry has its own clock gate, open only in the cycle that writes the entry.
+  logic [FIFO_DEPTH-1:0] fifo_entry_enable;
+  logic [FIFO_DEPTH-1:0] fifo_entry_clk;
+  logic                  fifo_gate_test;
+
+  assign fifo_gate_test = test_mode;
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo_entry
+    assign fifo_entry_enable[e] = ~reset_n | (stage_valid & (fifo_write_pointer == 2'(e)));
+
+    tkm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_entry_enable[e]),
+      .test_enable (fifo_gate_test),
+      .gated_clk   (fifo_entry_clk[e])
+    );
+
+    logic [47:0] entry_scores;
+    logic [19:0] entry_tag;
+
+    always_ff @(posedge fifo_entry_clk[e]) begin
+      if (stage_valid && fifo_write_pointer == 2'(e)) begin
+        entry_scores <= stage_zero ? '0 : stored_scores;
+        entry_tag <= stage_tag;
+      end
     end
+
+    assign fifo_scores[e] = entry_scores;
+    assign fifo_tag[e] = entry_tag;
   end
 
   assign sweep_valid = fifo_count != '0;
@@ -303,6 +350,14 @@ module tkm_bank (
       end
     end
   end
+
+  // Every clock gate is open in reset and follows test_mode.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assert (&valid_group_enable && &fifo_entry_enable);
+    end
+    assert (valid_gate_test == test_mode && fifo_gate_test == test_mode);
+  end
 `else
   logic reset_seen = 1'b0;
 
@@ -322,6 +377,14 @@ module tkm_bank (
         assert (4'(track_time - read_stamp) == 4'd7);
       end
     end
+  end
+
+  // Every clock gate is open in reset and follows test_mode.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assert (&valid_group_enable && &fifo_entry_enable);
+    end
+    assert (valid_gate_test == test_mode && fifo_gate_test == test_mode);
   end
 `endif
 

@@ -2,6 +2,7 @@
 module tkm_prune (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                test_mode,
   input  logic                flush,
 
   input  logic [7:0]          sweep_valid,
@@ -107,7 +108,22 @@ module tkm_prune (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The group registers are clocked only when a group loads.
+  logic group_enable;
+  logic group_clk;
+  logic group_gate_test;
+
+  assign group_enable = group_load | ~reset_n;
+  assign group_gate_test = test_mode;
+
+  tkm_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (group_gate_test),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (group_load) begin
       group_score <= incoming_score;
       group_tag <= sweep_tag;
@@ -127,6 +143,14 @@ module tkm_prune (
       assert (threshold_copy3 == threshold_check);
     end
   end
+
+  // The group gate is open in reset and follows test_mode.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assert (group_enable);
+    end
+    assert (group_gate_test == test_mode);
+  end
 `else
   logic reset_seen = 1'b0;
 
@@ -143,6 +167,14 @@ module tkm_prune (
       assert (threshold_copy2 == threshold_check);
       assert (threshold_copy3 == threshold_check);
     end
+  end
+
+  // The group gate is open in reset and follows test_mode.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assert (group_enable);
+    end
+    assert (group_gate_test == test_mode);
   end
 `endif
 
