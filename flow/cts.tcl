@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/port_registers.tcl
 load_stage $::env(PREVIOUS_DB)
 estimate_parasitics -placement
 
@@ -26,20 +27,22 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -apply_ndr none -obstruction_aware
 
-# Each SRAM read gate takes the clock two buffers above the nearest register of its own bank, so that the read data
-# leaves a little ahead of the registers' clock. The write gate takes it SRAM_WRITE_LEVELS buffers above, later than
-# the read gate, because the read data, the add and the saturation reach the write data pins in one cycle.
-proc net_above {net levels} {
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
+# A register behind one of the bank's own clock gates would pass its gating on to the SRAM, so only registers on the
+# free tree count.
+proc gated_clock {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return 0
 }
 
+# Each SRAM read gate takes the clock two buffers above the nearest register of its own bank, so that the read data
+# leaves a little ahead of the registers' clock. The write gate takes it SRAM_WRITE_LEVELS buffers above, later than
+# the read gate, because the read data, the add and the saturation reach the write data pins in one cycle.
 foreach gate $sram_gates {
   regexp {^(g_bank\\?\[\d+\\?\]\.u_bank\.)} [$gate getName] -> bank
   set gate_box [$gate getBBox]
@@ -48,7 +51,7 @@ foreach gate $sram_gates {
     set master [$inst getMaster]
     if {[string first $bank [$inst getName]] != 0 || ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     set register_clock [$inst findITerm CLK]
-    if {$register_clock eq "NULL" || [$register_clock getNet] eq "NULL"} continue
+    if {$register_clock eq "NULL" || [$register_clock getNet] eq "NULL" || [gated_clock [$register_clock getNet]]} continue
     set box [$inst getBBox]
     set distance [expr {abs([$box xMin] + [$box xMax] - [$gate_box xMin] - [$gate_box xMax]) + abs([$box yMin] + [$box yMax] - [$gate_box yMin] - [$gate_box yMax])}]
     if {$best_distance < 0 || $distance < $best_distance} {
@@ -102,69 +105,60 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# ROUTING CORRECTION
-# Placement estimates take clock wires straight across the keep-out, where routed wires go round it, so the west
-# column's port registers came out 12 to 28 ps later at global route than the balance saw (runs r10 and r11). A
-# global route of the built tree gives each port register's offset from the register mean as routing sees it, and
-# the balance corrects the placement figure by the difference.
-source flow/port_registers.tcl
-set port_pins [port_register_clock_pins]
-set placed_offsets [port_offsets $port_pins ss]
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set routed_offsets [port_offsets $port_pins ss]
-set route_correction [dict create]
-foreach pin $port_pins placed $placed_offsets routed $routed_offsets {
-  dict set route_correction [get_full_name $pin] [expr {$routed - $placed}]
-}
-set corrections [dict values $route_correction]
-puts [format "routing correction of the port registers: %+.1f to %+.1f ps" [tcl::mathfunc::min {*}$corrections] \
-  [tcl::mathfunc::max {*}$corrections]]
-estimate_parasitics -placement
+# GATED BRANCHES
+# The tree builder balances the branches behind the sweep FIFO and valid flop gates with the free tree, but leaves
+# the sorter's and prune's gated branches 50 to 60 ps early (trial t2), which hold repair then pays for. A gate whose
+# registers arrive more than GATE_EARLY_PS ahead of the register mean at SS gets a BUFx4 in front of its clock pin,
+# about 30 ps at SS, one more in each pass.
 
-# PORT REGISTER BALANCE
-source flow/clock_balance.tcl
-
-# CONSTRAINTS AFTER THE TREE
-# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-report_clock_skew
-report_stage cts_tree
-
-# TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one. The hold margin covers the difference between
-# estimated and extracted parasitics and the SLVT swaps of the routed ECO.
-repair_timing -setup -repair_tns 100 -verbose
-# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they are
-# repaired first with their own margin, and the functional paths then with theirs while the SI pins are left out.
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -verbose
-set_false_path -hold -to [get_pins */SI]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-unset_path_exceptions -hold -to [get_pins */SI]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-require_clean_setup
-report_stage cts
-
-# SPARE FLOPS
-# The spare flops are sinks of the tree now, and do-not-touch from here on like the rest of their group
-# (flow/spares.py), which the tree builder would have refused.
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_\d+_dff\d+$} [$inst getName]]} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} {
-      error "spare flop [$inst getName] is not on the clock tree"
+proc gate_registers {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      lappend pins {*}[gate_registers [[$inst findITerm Y] getNet]]
     }
-    $inst setDoNotTouch 1
-    incr spare_flops
+  }
+  return $pins
+}
+
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {u_sram\.u_(read|write)_gate} [$inst getName]]} {
+    lappend register_gates $inst
   }
 }
-puts "spare flops on the tree, now do-not-touch: $spare_flops"
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set mean [register_mean_arrival ss]
+  set early {}
+  foreach gate $register_gates {
+    set pins [gate_registers [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins] == 0} continue
+    set arrivals [lmap pin $pins {clock_arrival $pin ss}]
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {$offset < -$::env(GATE_EARLY_PS)} {
+      lappend early $gate $offset
+    }
+  }
+  puts "gate balance pass $pass: [expr {[llength $early] / 2}] of [llength $register_gates] gates early"
+  if {[llength $early] == 0} break
+  set index 0
+  foreach {gate offset} $early {
+    puts [format "  %s %+.1f ps" [$gate getName] $offset]
+    set clock_pin [get_pins [$gate getName]/CLK]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -buffer_name gate_balance_${pass}_$index -net_name gate_balance_${pass}_$index
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 write_db $::env(STAGE_DB)

@@ -152,26 +152,35 @@ $(FLOW_OUT)/place.odb: $(STAMPS)/place
 place: $(FLOW_OUT)/place.odb
 
 # CLOCK TREE
-# Setup is repaired at SS and hold at FF in one session. The clock report reads one corner a session. The balance
-# aims the port registers at BALANCE_TARGET_PS after the register mean and within 25 ps of the mean: it lifts a branch
-# above one later than BALANCE_LATE_PS and delays a leaf ahead by more than BALANCE_EARLY_PS. Hold is repaired after
-# the tree and at global route with HOLD_MARGIN_PS on functional paths and SCAN_HOLD_MARGIN_PS on scan shift paths.
-# Routing took up to 6.6 ps of hold from global route in r19 (+10.0 to +3.4 ps at FF), and 1,472 shift and 23
-# functional endpoints of the 1.1 block lay below 15 ps at FF, so most of the 10 ps aim at FF is taken here.
+# The tree is built first (flow/cts.tcl), then the scan chains are put in leaf order on it (flow/scan_reorder.py), and
+# the port balance and timing repair follow (flow/cts_repair.tcl). Setup is repaired at SS and hold at FF in one
+# session. The clock report reads one corner a session. The balance aims the port registers at BALANCE_TARGET_PS
+# after the register mean and within 25 ps of the mean: it lifts a branch above one later than BALANCE_LATE_PS and
+# delays a leaf ahead by more than BALANCE_EARLY_PS. A clock gate whose registers arrive more than GATE_EARLY_PS ahead
+# of the register mean gets a buffer in front of it. Hold is repaired after the tree and at global route with
+# HOLD_MARGIN_PS on functional paths and SCAN_HOLD_MARGIN_PS on scan shift paths. Each margin is the routed hold
+# step's 11 ps plus the hold that r22 lost from global route to the routed block at FF with the sign-off constraints,
+# on the endpoints near the margin: at most 11.4 ps on functional paths, 3.9 ps at the 99th percentile on shift
+# paths, whose last few the routed hold step takes (doc/spec.rst, Release 1.4).
 SRAM_WRITE_LEVELS ?= 0
 BALANCE_TARGET_PS ?= 10
 BALANCE_LATE_PS ?= 15
 BALANCE_EARLY_PS ?= 15
-HOLD_MARGIN_PS ?= 25
-SCAN_HOLD_MARGIN_PS ?= 18
-export SRAM_WRITE_LEVELS BALANCE_TARGET_PS BALANCE_LATE_PS BALANCE_EARLY_PS HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS
+GATE_EARLY_PS ?= 15
+HOLD_MARGIN_PS ?= 22
+SCAN_HOLD_MARGIN_PS ?= 15
+export SRAM_WRITE_LEVELS BALANCE_TARGET_PS BALANCE_LATE_PS BALANCE_EARLY_PS GATE_EARLY_PS HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS
 
 $(STAMPS)/cts: FORCE | $(FLOW_OUT)/place.odb
-	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
+	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/scan_reorder.py flow/cts_repair.tcl flow/hold_repair.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) GATE_EARLY_PS=$(GATE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts
-	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
+	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_tree.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
 	$(call no_unmatched,cts)
+	$(call run,cts_scan,$(OPENROAD_PYTHON) flow/scan_reorder.py $(FLOW_BUILD)/6_tree.odb $(FLOW_BUILD)/6_scan.odb $(FLOW_BUILD)/reports/scan_chains_tree.txt $(FLOW_BUILD)/reports/scan_chains.txt)
+	@cat $(FLOW_BUILD)/reports/scan_chains_tree.txt
+	$(call run,cts_repair,env PREVIOUS_DB=$(FLOW_BUILD)/6_scan.odb STAGE_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts_repair.tcl)
+	$(call no_unmatched,cts_repair)
 	$(call run,cts_clock_ss,env PREVIOUS_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ss $(OPENROAD) scripts/clock_report.tcl)
 	$(call run,cts_clock_ff,env PREVIOUS_DB=$(FLOW_BUILD)/6_cts.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS=ff $(OPENROAD) scripts/clock_report.tcl)
 	$(call run,cts_vt,$(OPENROAD_PYTHON) flow/vt_share.py $(FLOW_BUILD)/6_cts.odb)
@@ -184,7 +193,7 @@ cts: $(FLOW_OUT)/cts.odb
 # GLOBAL ROUTE
 # Global routing fails on any overflow.
 $(STAMPS)/grt: FORCE | $(FLOW_OUT)/cts.odb
-	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
+	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl flow/hold_repair.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/grt.odb: $(STAMPS)/grt
 	$(call run,grt,env PREVIOUS_DB=$(FLOW_OUT)/cts.odb STAGE_DB=$(FLOW_BUILD)/7_grt.odb GUIDE_FILE=$(FLOW_BUILD)/7_grt.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/grt.tcl)

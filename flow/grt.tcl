@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/hold_repair.tcl
 load_stage $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -14,16 +15,12 @@ global_route -start_incremental
 # Routed nets came out up to 14% slower in slew than their global-route estimate (the scan enable's branches along the
 # west column), so slew is repaired with 20% to spare.
 repair_design -slew_margin 20 -verbose
-repair_timing -setup -repair_tns 100 -verbose
-# Timing repair can take out the buffers of a high-fanout net: in r21 it removed 13, the core reset's tree among them,
-# and left 26 reset pins at 0.40 ns against the 0.32 ns slew limit. Slew is repaired once more before hold.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+# Timing repair took out the buffers of a high-fanout net in r21, the core reset's tree among them, and left 26 reset
+# pins at 0.40 ns against the 0.32 ns slew limit. It now keeps every buffer, and slew is still repaired once more
+# before hold.
 repair_design -slew_margin 20 -verbose
-# Scan shift paths run from a flop straight into its neighbour's SI pin, and no ECO swap can shorten them, so they are
-# repaired first with their own margin, and the functional paths then with theirs while the SI pins are left out.
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -verbose
-set_false_path -hold -to [get_pins */SI]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-unset_path_exceptions -hold -to [get_pins */SI]
+repair_hold $::env(SCAN_HOLD_MARGIN_PS) $::env(HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

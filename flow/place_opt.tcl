@@ -12,7 +12,7 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

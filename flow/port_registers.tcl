@@ -49,3 +49,15 @@ proc port_offsets {pins corner} {
   set mean [register_mean_arrival $corner]
   return [lmap pin $pins {expr {[clock_arrival $pin $corner] - $mean}}]
 }
+
+# The net a given number of buffers up the tree from a clock net.
+proc net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}

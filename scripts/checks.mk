@@ -1,6 +1,6 @@
 # CHECK SETTINGS
 CHECK_NETLIST ?= build/tkm/final.v
-CHECK_CHAINS ?= build/flow/reports/scan_chains.txt
+CHECK_CHAINS ?= build/flow/reports/scan_chains_tree.txt
 CHECK_DATABASE ?= build/tkm/final.odb
 CHECK_FLOORPLAN ?= build/tkm/floorplan.odb
 CHECK_SYNTH ?= build/tkm/synth.v
