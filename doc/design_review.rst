@@ -271,7 +271,8 @@ Release 1.3, functional metal-only ECO
 --------------------------------------
 
 The plan for release 1.3 adds ERROR, CLEAR_ERROR and REVISION to the 1.2 layout by a metal-only ECO on the spare cells.
-Its findings F1 to F9 and how the work meets them:
+Its findings F1 to F9 and how the work meets them are below. The patches, scripts, targets and configurations that they
+name stay on tag ``v1.3``, since 1.4 folds the function into the sources.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +351,75 @@ Its findings F1 to F9 and how the work meets them:
        an error, also one that the bus never completes.
      - the patched bench's APB reset run
 
+Release 1.4, power and area recovery
+------------------------------------
+
+The plan for release 1.4 takes power and area out of the logic on a new layout with the function of 1.3. Its findings
+H1 to H8 and how the work meets them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - The placement stage removes synthesis buffers and the tree stage adds 10,880 cells, so "cells added after
+       synthesis" and a table by cause disagree by about 3,000. The synthesized count also moves by up to 1,152 with
+       the RTL text alone.
+     - The target counts the cells added after the placement stage, by one script on both blocks. The cause table
+       runs from the synthesized count through buffer removal to the final count and sums to it.
+     - ``scripts/cell_causes.py`` on r22 (11,113 added, rows summing to 69,280) and on r25
+   * - H2
+     - serious
+     - The chain ends are port registers in ``func``. A reorder after the tree makes new end flops that the port
+       balance never saw, and the tree stage's hold cells would sit on the old links.
+     - The reorder runs inside the tree stage after the tree is built and before the port balance and hold repair,
+       keeps each chain's first and last flop, and rewrites the chain report that the scan check reads.
+     - ``flow/scan_reorder.py`` in t4 and r25 (first and last flops and counts held, seen to fail on a wrong count, a
+       broken link and a second SI driver), ``make check-scan`` on r25
+   * - H3
+     - serious
+     - Removing repair buffers on paths with slack picks exactly the hold cells. Buffer removal took the core reset's
+       tree in r21, and an unmatched ``remove_buffers`` strips every buffer.
+     - Buffers are removed only in the placement stage, by name, without the reset nets' buffers, before the port
+       buffers, the tree, the hold cells and the spares exist, and slew repair follows. Every later timing repair runs
+       with ``-skip_buffer_removal``. Downsizing for power was tried and not kept.
+     - ``flow/place_tie.tcl`` (t4, r25: 5,725 removed, 17 kept), trial of ``-recover_power`` on t3
+   * - H4
+     - minor
+     - No run gives a gap from a stage to sign-off hold, since r20 never routed, r22 took r21's tree and the stage
+       figures come from two-corner sessions.
+     - The loss from each stage to the routed block before the hold step is measured per endpoint at FF alone with
+       the sign-off constraints, shift and functional paths apart, and the margins follow from it.
+     - ``make report-hold-loss`` on r22 and on r25
+   * - H5
+     - minor
+     - The locked bench misses a gate's reset term and a test enable stuck at 0, so it would pass a gate that is
+       open in reset. A gate in front of the lane registers moves the latest port register.
+     - Each new gate is a ``tkm_clock_gate`` with the reset in its enable and ``test_mode`` on its test pin, each
+       held by an RTL assertion, and none is in front of a port register. The gates were kept after the tree trials
+       measured skew and window.
+     - made faults caught by the assertions (bench and the ``test_mode`` run), trials t2, t4 and t5, r25's window
+   * - H6
+     - minor
+     - The project's clock report and signoff read skew and insertion differently, so a mixed comparison gains
+       about 20 ps by method.
+     - Each figure names its measure, signoff's beside the project's, each against r22's.
+     - the before-and-after table of r25
+   * - H7
+     - minor
+     - With the 1.3 bench in the lock, tags v1.2 and v1.3 fail the lock check, and main fails it until the fold lands.
+     - The fold is the first landing. The tags stay buildable, and their sign-off stands in their run records.
+     - commit a3a540c, CI
+   * - H8
+     - minor
+     - The functional ECO script reads files that leave main, and the rehearsal exercises only the metal-only
+       script, so "the next ECO starts from a tested route" overstates.
+     - The metal-only rehearsal runs on 1.4, the 1.3 ECO scripts stay on its tag, and the violation retry is not
+       claimed as tested.
+     - ``make eco-rehearsal`` on r25

@@ -142,6 +142,7 @@ Clocks and resets
      - +38.3 ps
      - +38.3 ps
      - an SI pin in the register block
+
 - The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
 
 Port timing

@@ -261,6 +261,11 @@ saturation reach the write data pins in the same cycle. On the released layout t
 both gates two buffers up (run g01). The SRAM write inputs that come from registers lose the same amount of hold, which the
 hold repair pays for with delay cells.
 
+The clock gates of the registers are left to the tree builder, which balances the gated branches of the sweep FIFO
+and the valid flops with the free tree but leaves the sorter's and prune's gated branches early. A gate whose
+registers arrive more than 15 ps ahead of the register mean at SS gets a ``BUFx4`` in front of its clock pin, one more
+in each of up to three passes (``GATE_EARLY_PS``).
+
 The tree is built around the keep-out (``-obstruction_aware``). Buffers that still land inside it are legalized onto its
 edge, and in run r07 one of them drove the 17 leaf buffers of the west edge from 70 um away round the keep-out. The flow
 therefore moves every tree buffer that lies more than 25 um from the middle of its loads to that middle, so that the long
@@ -285,11 +290,12 @@ Placement keeps a margin for the tree. Until the tree is built the flow reads ``
 uncertainty, 30 ps more than sign-off, because the lane stall chain launches from multiplier registers on the far side of
 the tree and lost 37 to 43 ps to launch and capture skew once the tree was built (runs r09 and r10).
 
-Hold is repaired at FF after the tree and at global route with a 25 ps margin on the functional paths
-(``HOLD_MARGIN_PS``) and 18 ps on the scan shift paths (``SCAN_HOLD_MARGIN_PS``), which run from a flop straight into its
-neighbour's SI pin and which no swap can shorten. The shift paths are repaired first, and the functional paths then with
-the SI pins left out, because at one margin for every path 4,777 of the 9,353 hold buffers after the tree drove an SI pin
-directly (run a0). The flow's sessions load SS and FF together, so the reference register of the port budgets is chosen
+Hold is repaired at FF after the tree and at global route with a 22 ps margin on the functional paths
+(``HOLD_MARGIN_PS``) and 15 ps on the scan shift paths (``SCAN_HOLD_MARGIN_PS``), which run from a flop straight into its
+neighbour's SI pin and which no swap can shorten. Each margin is the routed hold step's 11 ps and the loss from global
+route to routing measured on r22 (`Hold loss to routing`_). The shift paths are repaired first, and the functional paths
+then with the SI pins left out, because at one margin for every path 4,777 of the 9,353 hold buffers after the tree drove
+an SI pin directly (run a0). A first pass may use the HB delay cells, a second only ``BUFx2`` (`Recovery plan`_). The flow's sessions load SS and FF together, so the reference register of the port budgets is chosen
 for both corners at once, and in run r07 it lay 11 ps later at FF than the one that signoff chooses with FF alone. The
 flow therefore reads the ``func`` constraints with a hold budget of -15 ps on the ``core_clk`` inputs
 (``PORT_HOLD_MARGIN``). Signoff and the hand-off views read the budgets of the port timing table.
@@ -302,7 +308,10 @@ Design for test
 Every flop but the four asynchronous reset-synchronizer flops (``DFFASRHQNx1``) is a scan flop (``SDFHx1``). Clock gates are
 LVT ``ICG`` cells. The flow swaps the flops and stitches eight chains by placement, one clock domain per chain: seven in
 ``core_clk`` of 1,088 flops each and one of 81 flops in ``apb_clk`` (run r04). No chain ends on a synchronizer's first
-stage. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation allows for it.
+stage. Once the tree is built, the flow orders each chain by clock leaf (``flow/scan_reorder.py``), leaf after
+leaf by distance, keeping its flops, its first and its last flop, and rewrites the chain report
+(``scan_chains_tree.txt``) that the shift simulation reads, since a link between two leaves needs hold delay for the
+skew between them. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage, and the shift simulation allows for it.
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched. The spare flops are not scan
 flops and are on no chain.
 A bench run with ``test_mode`` at 1, which opens every clock gate, gives the same results and throughput as functional
@@ -671,6 +680,126 @@ the routed one. Near the margin means at most 10 ps above the stage's margin.
 
 Every functional endpoint stood at 14.4 ps or more at route, and five shift endpoints below 11 ps, the five cells of
 the routed hold step. The last repair before routing is the global-route stage's, so its loss sets the margins.
+
+Recovery plan
+~~~~~~~~~~~~~
+
+Each lever goes after one of the shares above, and each was judged on a trial at the tree or at global route before
+the routed run r25. The trials t2 to t5 and the tree trials A to F started from the folded RTL's placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - lever
+     - share
+     - expected
+     - trial and outcome
+   * - clock gates on the sweep FIFO entries, the valid flop groups and the prune group registers (below)
+     - 3,044 free-running flops of 4.42 mW, and the tree below them
+     - their clock pins and leaves toggle in about one cycle of ten, -3 to -4 mW at 833 ps
+     - kept. Trial t2: the tree builder lifted every free branch by 67 ps to the level of the new gated branches,
+       and left the sorter's and prune's 50 to 60 ps early (hold cells 6,850 against 5,804 ungated in t3)
+   * - early gated branches delayed by a buffer in front of their gate (``GATE_EARLY_PS``, 15 ps)
+     - skew between gated and free branches
+     - skew back to that of the ungated tree
+     - kept. t4: 17 of 98 gates delayed, register skew 46.8 ps at SS after the tree (r22 80.3 ps). Sizing the gates up
+       (trial B) and ``-balance_levels`` (A, C) changed nothing. Taking the bank gates off the tree and hanging them
+       on it like the SRAM gates (D to F) gave a register spread of 108 to 161 ps
+   * - HB1xp67 to HB4xp67 freed for hold repair, then BUFx2 for the rest
+     - 9,137 hold cells, all BUFx2 of about 6 ps at FF
+     - several BUFx2 replaced by one delay cell
+     - kept. t3 (ungated): 5,804 hold cells after the tree against 8,947 in r22, 5,799 of them HB4xp67. A pass with
+       delay cells alone left endpoints that no delay cell can fix within setup (t3 at global route), hence the BUFx2 pass
+   * - hold margins from the measured loss: 22 ps functional, 15 ps shift
+     - margins of 25 and 18 ps set by earlier runs
+     - every endpoint within 3 ps above a margin needs no cell
+     - kept (t4)
+   * - scan chains reordered on the clock leaves inside the tree stage (H2)
+     - 3,911 of 7,790 links across leaves, 0.78 hold cells a link against 0.38
+     - about 1,500 shift hold cells fewer with BUFx2
+     - kept. t4: links within one leaf 3,207 to 6,684 of 7,791, shift wire 14.1 to 18.4 mm. Hold cells after the tree
+       2,720 in all (r22 8,947), cells added to global route 4,873 (r22 11,108)
+   * - power recovery by downsizing after the tree
+     - combinational logic, 5.75 mW
+     - a few percent of their internal power
+     - not kept. ``repair_timing -recover_power 100`` on t3 at global route downsized 941 cells, and the power
+       at SS with default activity stayed at 135 mW to three digits
+   * - buffer removal only in placement, from an explicit list (H3)
+     - synthesis buffers
+     - no change in cells, the reset tree kept
+     - kept. 5,725 removed and 17 on reset nets kept in t4. No later timing repair removes a buffer
+       (``-skip_buffer_removal``), and hold, tree, port-balance, port and spare cells are never on a removal list
+   * - clock gates on the lane registers
+     - ``lane_data`` and ``skid_data``, 0.84 mW
+     -
+     - not made. They are port registers, and a gate in front of them moves the port window (H5)
+
+Clock gates of 1.4
+~~~~~~~~~~~~~~~~~~
+
+Every gate is a ``tkm_clock_gate``. Its enable holds the domain reset, so that every synchronous reset reaches its
+flops, and its test pin takes ``test_mode``. An RTL assertion in the module checks both in every cycle, and each was
+seen to fail on a made fault (the reset term left out of a valid group's and of prune's enable, the FIFO gates' test
+pin tied low). The registers keep their own load enable, so that they hold their value with the gate forced open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 45
+
+   * - gate
+     - gates
+     - flops each
+     - enable besides the reset
+   * - ``u_bank.g_fifo_entry[e].u_gate``
+     - 32
+     - 68
+     - the sweep writes entry ``e`` (``stage_valid`` and the write pointer)
+   * - ``u_bank.g_valid_group[g].u_gate``
+     - 64
+     - 16
+     - ``flush``, a write or the sweep in words ``16g`` to ``16g+15``
+   * - ``u_prune.u_group_gate``
+     - 1
+     - 404
+     - ``group_load``
+
+None of them sits in front of a port register. The flow finds the SRAM gates' tap only on registers of the free tree,
+since a register behind a bank gate would pass its gating on to the SRAM.
+
+Targets of 1.4
+~~~~~~~~~~~~~~
+
+The locked limits of both grades hold. These targets are the specification's own, each against r22 (1.2) and r24
+(1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - measured by
+   * - logic power on the workload at TT at least 10% below 1.3: at most 25.64 mW at 833 ps and 22.91 mW at 941 ps,
+       with the SRAMs' share apart as an estimate
+     - signoff ``power`` less the SRAM figures, split by ``make report-power``
+   * - cells added after the placement stage at least a third fewer than r22's 11,113 (at most 7,408), with the final
+       count and cell area beside r22's 69,280 and 8,814.8 um2
+     - ``make report-cells`` on both blocks
+   * - register skew and insertion at SS and FF, each beside r22's (96.6 and 321.7 ps at SS by the clock report,
+       90.5 and 301.7 ps by signoff)
+     - ``scripts/clock_report.tcl`` on the final block and signoff ``clocks``
+   * - setup at 833 ps at SS at least 0, aim +10 ps, and at 941 ps at least 0; hold at FF, TT and SS in both modes at
+       least 0, aim +10 ps; shift mode met
+     - signoff ``timing`` of both grades
+   * - port registers within 41.65 ps of the register mean at SS, TT and FF
+     - signoff ``clocks`` and the routed stage's window report
+   * - the one-cycle threshold loop with its slack and box, IR drop at most 2%, SLVT at most 32%, throughput 4.86 and
+       peak 8, full scan on all chains, the spare grid of 90 groups of 14 with every logic cell within about 11 um of
+       a group, keep-out free, nothing above M7
+     - ``make check-targets``, signoff ``ir``, ``bench``, ``placement`` and ``routing``, ``make check-scan``,
+       ``make check-spares``
+   * - abstract equal to 1.3's on size, pins and pin shapes, port arcs of both grades beside 1.3's
+     - ``scripts/compare_abstract.py`` against the abstract of tag ``v1.3``, ``make views-arcs``
 
 Earlier releases
 ----------------

@@ -358,7 +358,7 @@ views: $(FLOW_OUT)/final.gds flow/views_physical.tcl flow/views_timing.tcl flow/
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
 	@ls -l $(VIEW_DIR)
 
-.PHONY: check-abstract views-update views-arcs check-spares
+.PHONY: check-abstract check-abstract-1.3 views-update views-arcs check-spares
 
 check-abstract:
 	$(OPENROAD_PYTHON) scripts/check_abstract.py --tech $(TECH_LEF) $(VIEW_DIR)/tkm.lef
@@ -381,6 +381,15 @@ views-arcs:
 	$(foreach grade,tkm tkm_1200,python3 scripts/view_arcs.py --database $(FLOW_OUT)/final.odb --spef $(VIEW_DIR)/tkm.spef \
 	  --sdc $(VIEW_DIR)/$(grade)_func.sdc --model ss $(VIEW_DIR)/$(grade)_ss.lib --model ff $(VIEW_DIR)/$(grade)_ff.lib \
 	  --work $(FLOW_BUILD)/views/arcs_$(grade) &&) true
+
+# ABSTRACT AGAINST RELEASE 1.3
+# The 1.3 abstract is taken from its tag, so that the comparison needs no copy of it on main.
+ABSTRACT_REFERENCE_TAG ?= v1.3
+
+check-abstract-1.3:
+	@mkdir -p $(FLOW_BUILD)/views
+	git show $(ABSTRACT_REFERENCE_TAG):views/tkm_eco1.lef > $(FLOW_BUILD)/views/tkm_1.3.lef
+	python3 scripts/compare_abstract.py $(VIEW_DIR)/tkm.lef $(FLOW_BUILD)/views/tkm_1.3.lef
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_OUT)/place.odb

@@ -36,7 +36,7 @@ check-xbar-mutant:
 	python3 scripts/prove_xbar_mutant.py --work build/checks/xbar_mutant/high
 	python3 scripts/prove_xbar_mutant.py --mutant low --work build/checks/xbar_mutant/low; test $$? -eq 1
 
-checks: check-scan check-x check-targets check-slice check-xbar-mutant
+checks: check-scan check-x check-targets check-slice check-xbar-mutant check-abstract-1.3
 
 # MEASUREMENTS
 # Power by group from a sign-off run's own tables, the cells of each stage by cause, and the hold that each stage
