@@ -75,3 +75,11 @@ report-hold-loss:
 	done
 	python3 scripts/hold_loss.py $(MEASURE_DIR)/hold --func-margin $(HOLD_MARGIN_PS) --shift-margin $(SCAN_HOLD_MARGIN_PS) \
 	  | tee $(MEASURE_DIR)/hold_loss.txt
+
+# CLOCK TREE PICTURE
+.PHONY: clock-picture
+
+clock-picture:
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(OPENROAD_PYTHON) scripts/clock_picture.py extract $(FLOW_OUT)/final.odb $(FLOW_BUILD)/reports/clock_tree.txt
+	$(PYTHON_EXE) scripts/clock_picture.py draw $(FLOW_BUILD)/reports/clock_tree.txt $(FLOW_OUT)/clock_tree.png

@@ -25,9 +25,11 @@ BANK_CHECKS = [
     "assert (!(sweep_pop && fifo_count == '0));",
     "if (read_valid && !read_wait) begin",
     "assert (4'(track_time - read_stamp) == 4'd7);",
+    "assert (&valid_group_enable && &fifo_entry_enable);",
+    "assert (valid_gate_test == test_mode && fifo_gate_test == test_mode);",
 ]
 
-SRAM_STUB = """module tkm_sram_2p (
+STUBS = """module tkm_sram_2p (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        test_mode,
@@ -38,6 +40,17 @@ SRAM_STUB = """module tkm_sram_2p (
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data
 );
+endmodule
+
+// Every register behind a bank gate keeps its own load enable, and the gate is open whenever that enable is, so
+// a gate that passes the clock through gives the same register values.
+module tkm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+  assign gated_clk = clk;
 endmodule
 """
 
@@ -90,17 +103,17 @@ if checks != BANK_CHECKS:
 
 # YOSYS SCRIPTS
 # The simulation branch of the bank's checks is read, since the mutant runs simulate it.
-sram_file = work / "tkm_sram_2p.sv"
-sram_file.write_text(SRAM_STUB)
+stub_file = work / "stubs.sv"
+stub_file.write_text(STUBS)
 
 
 def prologue(relate):
-    sources = " ".join(str(path) for path in [XBAR, mutant_file, BANK, sram_file, PAIR])
+    sources = " ".join(str(path) for path in [XBAR, mutant_file, BANK, stub_file, PAIR])
     return f"""read_slang -U SYNTHESIS -G RELATE_REGISTERS={relate} --top xbar_mutant_pair {sources}
 hierarchy -check -top xbar_mutant_pair
 proc
 flatten
-select -assert-count 8 t:$check a:src=*tkm_bank.sv* %i
+select -assert-count 12 t:$check a:src=*tkm_bank.sv* %i
 chformal -remove a:src=*tkm_bank.sv*
 connect -set u_original_bank.u_sram.read_data read_data
 connect -set u_mutant_bank.u_sram.read_data read_data

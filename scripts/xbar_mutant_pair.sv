@@ -169,8 +169,8 @@ module xbar_mutant_pair #(
 
   // BANK CHECKS
   // The proof script removes the bank's own assertions, and their failure conditions are compared here instead.
-  logic [3:0] original_check_fail;
-  logic [3:0] mutant_check_fail;
+  logic [5:0] original_check_fail;
+  logic [5:0] mutant_check_fail;
 
   assign original_check_fail[0] = reset_n && u_original_bank.reset_seen && sweep_start && u_original_bank.sweep_active;
   assign original_check_fail[1] = reset_n && u_original_bank.reset_seen && u_original_bank.stage_valid
@@ -179,6 +179,8 @@ module xbar_mutant_pair #(
                                   && u_original_bank.fifo_count == 3'd0;
   assign original_check_fail[3] = reset_n && u_original_bank.reset_seen && u_original_bank.read_valid
                                   && !u_original_bank.read_wait && 4'(track_time - u_original_bank.read_stamp) != 4'd7;
+  assign original_check_fail[4] = !reset_n && !(&u_original_bank.valid_group_enable && &u_original_bank.fifo_entry_enable);
+  assign original_check_fail[5] = u_original_bank.valid_gate_test != test_mode || u_original_bank.fifo_gate_test != test_mode;
 
   assign mutant_check_fail[0] = reset_n && u_mutant_bank.reset_seen && sweep_start && u_mutant_bank.sweep_active;
   assign mutant_check_fail[1] = reset_n && u_mutant_bank.reset_seen && u_mutant_bank.stage_valid
@@ -187,6 +189,8 @@ module xbar_mutant_pair #(
                                 && u_mutant_bank.fifo_count == 3'd0;
   assign mutant_check_fail[3] = reset_n && u_mutant_bank.reset_seen && u_mutant_bank.read_valid
                                 && !u_mutant_bank.read_wait && 4'(track_time - u_mutant_bank.read_stamp) != 4'd7;
+  assign mutant_check_fail[4] = !reset_n && !(&u_mutant_bank.valid_group_enable && &u_mutant_bank.fifo_entry_enable);
+  assign mutant_check_fail[5] = u_mutant_bank.valid_gate_test != test_mode || u_mutant_bank.fifo_gate_test != test_mode;
 
   // CUT OUTPUTS
   // The SRAM takes its write address and data only with its write enable.
