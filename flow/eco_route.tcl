@@ -3,9 +3,8 @@
 # those nets and keeps every other wire. The router can stop with DRT-1231 or DRT-0073 (a pin without an access point)
 # on a net that was never touched, where a kept wire ends on a pin whose access points moved. Those nets lose their
 # wires too and the route runs again, up to ECO_ROUTE_ATTEMPTS times. A violation that the router cannot mend lies
-# between a rerouted net and a kept one, so when violations are left, the signal nets that the report names lose their
-# wires as well and are routed once more within the same attempts (r23 by hand, r25's hold step). The whole block is
-# never routed again.
+# between a rerouted net and a kept one, so when violations are left, the nets round them lose their wires as well and
+# are routed once more within the same attempts. The whole block is never routed again.
 
 proc eco_pin_nets {text} {
   set block [ord::get_db_block]
@@ -45,8 +44,12 @@ proc eco_pin_nets {text} {
   return $nets
 }
 
+# The nets that the report names, and the signal nets of every cell within a micron of a violation, so that the router
+# has room to move the wires round it (r25's hold step left the same 18 violations when only the named nets were
+# routed again). Clock nets keep their wires.
 proc eco_report_nets {drc_report} {
   set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
   set handle [open $drc_report]
   set text [read $handle]
   close $handle
@@ -56,6 +59,22 @@ proc eco_report_nets {drc_report} {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets $name $net
+      }
+    }
+  }
+  set reach $micron
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    set left [expr {round($x1 * $micron) - $reach}]
+    set bottom [expr {round($y1 * $micron) - $reach}]
+    set right [expr {round($x2 * $micron) + $reach}]
+    set top [expr {round($y2 * $micron) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
       }
     }
   }
