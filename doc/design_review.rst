@@ -422,4 +422,4 @@ H1 to H8 and how the work meets them:
        script, so "the next ECO starts from a tested route" overstates.
      - The metal-only rehearsal runs on 1.4, the 1.3 ECO scripts stay on its tag, and the violation retry is not
        claimed as tested.
-     - ``make eco-rehearsal`` on r25
+     - not yet: the rehearsal on r25 was stopped during its route to free the machine for sign-off, and stays open

@@ -735,6 +735,16 @@ the routed run r25. The trials t2 to t5 and the tree trials A to F started from 
      -
      - not made. They are port registers, and a gate in front of them moves the port window (H5)
 
+Outcome on r25
+~~~~~~~~~~~~~~
+
+The routed run r25 took the levers that were kept. Its logic power on the workload at TT is 20.73 mW at 833 ps and
+18.57 mW at 941 ps (28.49 and 25.46 mW on 1.3), with signoff's clock group at 7.75 mW, sequential 6.95 mW and
+combinational 6.03 mW at 833 ps (10.73, 10.92 and 6.84 mW). It adds 4,873 cells after the placement stage (11,113), of
+them 2,888 hold cells (9,137), and ends at 62,999 cells and 8,451.9 um2. Signoff reads a register skew of 70.8 ps and
+an insertion of 367.7 ps at SS (90.5 and 301.7 ps on r22). The routed hold step stopped on router violations, so the
+block is finished from the routed ECO block with hold at +2.2 ps at FF (``runs/t02_t05_r25_release_14.rst``).
+
 Clock gates of 1.4
 ~~~~~~~~~~~~~~~~~~
 
@@ -890,4 +900,8 @@ routed step only mends what routing leaves:
 The routed hold step puts one LVT delay cell at each endpoint below its margin that has setup to spare, legalizes only
 the new cells and routes only the nets that it touched. It stops when more than 200 endpoints need a cell
 (``HOLD_MAX_ENDPOINTS``), and it never routes the whole block again, since that moved setup at SS by 16 ps in r19.
+When the router leaves violations, the nets that its report names and the signal nets of every cell within a micron
+of a violation lose their wires and are routed once more, within three attempts. On r25 that left the same 18
+violations, so release 1.4 is finished from the routed ECO block (``FINAL_FROM`` eco) and the step stays in the flow for
+a later run.
 

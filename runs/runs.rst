@@ -353,3 +353,51 @@ Runs
      - 69,280
      - +260.7 (833 ps)
      - ``r23_r24_eco1_release_13.rst``
+   * - t3
+     - a3a540c and the first hold repair, no new gates
+     - global route
+     - -6.1
+     - -13.7
+     - -16.1 (FF)
+     - 0
+     - not run
+     - not counted
+     - 66,328
+     - not run
+     - ``t02_t05_r25_release_14.rst``
+   * - t4
+     - 593f993 (gates, delay cells, margins 22/15, leaf-ordered chains, gate balance)
+     - global route
+     - -0.7
+     - -1.1
+     - +15.0 (FF)
+     - 0
+     - not run
+     - not counted
+     - 62,999
+     - +277.2 (placement)
+     - ``t02_t05_r25_release_14.rst``
+   * - t5
+     - 593f993 without the new gates
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not counted
+     - 62,729
+     - not run
+     - ``t02_t05_r25_release_14.rst``
+   * - r25
+     - t4's synthesis and placement, flow at 593f993, finished from the ECO block at b28d1e6, signed at 6b64e76
+     - release 1.4: routed, hold step stopped on 18 router violations, finished from the ECO block
+     - +10.5 at 833 ps, +118.5 at 941 ps
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 8,451.9
+     - 62,999
+     - +265.7 (833 ps)
+     - ``t02_t05_r25_release_14.rst``
