@@ -9,8 +9,11 @@ run of either grade compares the built copies with them.
 
 Release 1.3 (tag ``v1.3``) is the 1.2 base layers with a metal-only ECO that added the ERROR bit, CLEAR_ERROR and
 REVISION (``interface.rst``), with its own abstract, models and mode constraints (``views/tkm_eco1*`` on that tag).
-Release 1.4 is a new layout with the function of 1.3 and the same outline, pins and pin shapes. Until its views are
-committed, ``views/`` holds those of the 1.2 layout (run r22), and the figures below are r22's.
+Release 1.4 (run r25) is a new layout with the function of 1.3 and the same outline, pins and pin shapes
+(``make check-abstract-1.3``). ``views/`` holds the views of 1.4. The figures below are still r22's unless a line names
+r25: the port arcs of 1.4 have not been tabled yet. On 1.4 signoff reads a register insertion of 367.7 ps and a skew of
+70.8 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree, and hold at FF is +2.2 ps inside the
+block, so the top keeps its own hold margin at the block's ports.
 
 Views
 -----
