@@ -87,7 +87,15 @@ r25 (sign-off constraints, FF) put 6 functional endpoints (worst +8.7 ps) and 10
 below 11 ps on the routed block, against 0 and 5 on r22.
 
 Sign-off ran at 6b64e76, with the views of r25 committed, in the clone of the routed run (r25's build, finished from
-the ECO block).
+the ECO block)::
+
+    SIGNOFF PASS tkm: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS tkm_1200: 30 passed; not applicable: frozen, antenna, levels, record
+
+With the recorded figures committed (970e171), ``signoff run --release`` of both on the same build::
+
+    SIGNOFF PASS tkm: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tkm_1200: 31 passed; not applicable: frozen, antenna, levels
 
 Before and after
 ----------------
@@ -239,7 +247,6 @@ has 1,202 cells fewer than r22's.
 Not run or not finished
 -----------------------
 
-- ``signoff run --release`` is recorded below only if it finished before the landing.
 - The metal-only rehearsal on r25 was stopped during its route to free the machine for sign-off, so it gave no result.
 - ``make views-arcs`` was not run on r25.
 - The hold loss of r25 was measured with the sequential view copies of r24's sign-off run, which are the same files.

@@ -12,7 +12,7 @@ The routed layout of release 1.4 (run r25). The unit picture is `runs/r25_units.
 from each tree driver to its loads by level with the clock gates in cyan, is `runs/r25_clock_tree.png`.
 
 **Status: Release 1.4 (run r25) is signed off at both grades by `make signoff --record` at 6b64e76 and tagged v1.4
-(see Closed and open for the `--release` runs). It is a new layout with the function of 1.3 that takes 27% of the
+and by `signoff run --release` of both at 970e171 on the same build (SIGNOFF PASS, 31 checks each). It is a new layout with the function of 1.3 that takes 27% of the
 logic power and 56% of the cells added after placement out of the block.** Release 1.3 (tag v1.3, run r24) stays
 buildable from its tag, as do 1.2, 1.1 and 1.0 from v1.2, v1.1 and v1.0, and their sign-off stands in their run records. A
 tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures below come from r25
@@ -181,9 +181,8 @@ Open:
   west lane registers.
 - The bank clock gates raise the register insertion at SS by about 65 ps (signoff 367.7 ps against 301.7 ps on r22). The
   top's tree must allow for the latency of the 1.4 views.
-- `signoff run --release` of both grades and the metal-only rehearsal (`make eco-rehearsal`) on the 1.4 block were not
-  completed before this landing: the rehearsal was stopped during its route to free the machine for sign-off. The
-  rehearsal's violation retry is not claimed as tested.
+- The metal-only rehearsal (`make eco-rehearsal`) on the 1.4 block was stopped during its route to free the machine for
+  sign-off, so it gave no result. The rehearsal's violation retry is not claimed as tested.
 - The port arcs of 1.4 were not compared with 1.3's (`make views-arcs` not run on r25), and the integration notes still
   give r22's figures for the views.
 - Power recovery by downsizing was tried on a trial and gave no measurable change, so it is not in the flow. The clock
