@@ -149,7 +149,7 @@ module tkm_bank (
     if (!reset_n || flush) begin
       saturated <= 1'b0;
     end else begin
-      saturated <= read_valid & sum[24];
+      saturated <= read_valid & (sum >= 25'hffffff);
     end
   end
 

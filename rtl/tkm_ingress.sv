@@ -29,7 +29,8 @@ module tkm_ingress (
 
   // LANE STATE
   // A lane is active from START until it takes post_last. An abort turns an active lane into a discarding
-  // one, which keeps its ready high and drops everything up to and including post_last.
+  // one, which keeps its ready high and drops everything up to and including post_last. A further abort leaves a
+  // discarding lane as it is.
   logic [7:0]      active;
   logic [7:0]      discard;
   logic [7:0]      ready_q;
@@ -53,7 +54,7 @@ module tkm_ingress (
         discard_next[l] = 1'b0;
       end else if (query_abort) begin
         active_next[l] = 1'b0;
-        discard_next[l] = active[l] & ~last_taken[l];
+        discard_next[l] = (active[l] | discard[l]) & ~last_taken[l];
       end else begin
         active_next[l] = active[l] & ~last_taken[l];
         discard_next[l] = discard[l] & ~last_taken[l];
