@@ -43,8 +43,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_p
 close $long_paths
 
 # THRESHOLD LOOP
-# The loop's cells are the fan-in cone of the threshold register's D pins, from the threshold, candidate and
-# entry SORT_DEPTH-2 registers.
+# The loop starts at the threshold, candidate and entry SORT_DEPTH-2 registers and ends at the D pins of the
+# threshold register and of prune's four threshold copies, which load the same select output on the same edge.
 # Without a SORT_DEPTH override, the depth is the RTL default, read from the entry registers' highest bit.
 set sort_depth $::env(SORT_DEPTH)
 if {$sort_depth eq ""} {
@@ -61,6 +61,7 @@ if {$sort_depth eq ""} {
 }
 set entry_low [expr {($sort_depth - 2) * 24}]
 set threshold {}
+set copies {}
 set sources {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
@@ -68,51 +69,62 @@ foreach inst [$block getInsts] {
   if {[string match {u_sorter.threshold*} $name]} {
     lappend threshold [$inst getName]
     lappend sources [$inst getName]
+  } elseif {[string match {u_prune.threshold_copy[0-3]*} $name]} {
+    lappend copies [$inst getName]
   } elseif {[string match {u_sorter.candidate_score*} $name]} {
     lappend sources [$inst getName]
   } elseif {[regexp {^u_sorter\.entry_score\[(\d+)\]} $name -> bit] && $bit >= $entry_low && $bit < $entry_low + 24} {
     lappend sources [$inst getName]
   }
 }
-if {[llength $threshold] != 24 || [llength $sources] != 72} {
-  error "threshold loop registers not found: [llength $threshold] threshold and [llength $sources] source flops"
+if {[llength $threshold] != 24 || [llength $copies] != 96 || [llength $sources] != 72} {
+  error "threshold loop registers not found: [llength $threshold] threshold, [llength $copies] copy and\
+    [llength $sources] source flops"
 }
 
-set threshold_cells {}
-set threshold_d {}
-foreach name $threshold {
-  lappend threshold_cells [get_cells $name]
-  lappend threshold_d [get_pins $name/D]
-}
+set loop_sources {}
 set source_q {}
 foreach name $sources {
+  lappend loop_sources [get_cells $name]
   lappend source_q [get_pins $name/QN]
+}
+set loop_end_cells {}
+set loop_ends {}
+foreach name [concat $threshold $copies] {
+  lappend loop_end_cells [get_cells $name]
+  lappend loop_ends [get_pins $name/D]
 }
 set downstream {}
 foreach cell [get_fanout -from $source_q -flat -only_cells] {
   dict set downstream [get_full_name $cell] 1
 }
 set loop_insts {}
-foreach cell [concat $threshold_cells [get_fanin -to $threshold_d -flat -only_cells]] {
-  if {[dict exists $downstream [get_full_name $cell]] || $cell in $threshold_cells} {
+foreach cell [concat $loop_sources $loop_end_cells] {
+  dict set loop_insts [get_full_name $cell] [sta::sta_to_db_inst $cell]
+}
+foreach cell [get_fanin -to $loop_ends -flat -only_cells] {
+  if {[dict exists $downstream [get_full_name $cell]]} {
     dict set loop_insts [get_full_name $cell] [sta::sta_to_db_inst $cell]
   }
 }
 
-# The cells from the threshold register back to itself are reported apart, since the candidate and entry
-# registers also serve the rest of the sorter.
+# The cells from the threshold register back to its own D pins are reported apart as the local ring.
+set threshold_cells {}
 set threshold_q {}
+set threshold_d {}
 foreach name $threshold {
+  lappend threshold_cells [get_cells $name]
   lappend threshold_q [get_pins $name/QN]
+  lappend threshold_d [get_pins $name/D]
 }
 set from_threshold {}
 foreach cell [get_fanout -from $threshold_q -flat -only_cells] {
   dict set from_threshold [get_full_name $cell] 1
 }
 set ring_insts {}
-dict for {name inst} $loop_insts {
-  if {[dict exists $from_threshold $name]} {
-    dict set ring_insts $name $inst
+foreach cell [concat $threshold_cells [get_fanin -to $threshold_d -flat -only_cells]] {
+  if {[dict exists $from_threshold [get_full_name $cell]] || $cell in $threshold_cells} {
+    dict set ring_insts [get_full_name $cell] [sta::sta_to_db_inst $cell]
   }
 }
 
@@ -129,9 +141,25 @@ proc bounding_box {insts dbu} {
 }
 set loop_box [bounding_box [dict values $loop_insts] $dbu]
 set ring_box [bounding_box [dict values $ring_insts] $dbu]
-set loop_path [lindex [find_timing_paths -from $threshold_cells -to $threshold_d -path_delay max] 0]
+
+# Worst path of the loop, and the worst into the register and into each copy
+set loop_path [lindex [find_timing_paths -from $loop_sources -to $loop_ends -path_delay max] 0]
 set loop_slack [get_property $loop_path slack]
-report_checks -from $threshold_cells -to $threshold_d -path_delay max -fields {fanout cap slew} > $report_dir/threshold_loop.txt
+set loop_report [open $report_dir/threshold_loop.txt w]
+foreach group [list u_sorter.threshold u_prune.threshold_copy0 u_prune.threshold_copy1 u_prune.threshold_copy2 \
+    u_prune.threshold_copy3] {
+  set pins {}
+  foreach name [concat $threshold $copies] {
+    if {[string match "$group*" [string map {\\ ""} $name]]} {
+      lappend pins [get_pins $name/D]
+    }
+  }
+  set path [lindex [find_timing_paths -from $loop_sources -to $pins -path_delay max] 0]
+  puts $loop_report [format "%-26s %8.1f ps  %s" $group [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]]]
+}
+close $loop_report
+report_checks -from $loop_sources -to $loop_ends -path_delay max -fields {fanout cap slew} >> $report_dir/threshold_loop.txt
 
 # SUMMARY
 set summary [open $report_dir/place_summary.txt w]

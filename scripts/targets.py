@@ -151,7 +151,7 @@ script = work / "threshold_loop.tcl"
 script.write_text(("set ::clock_tree_built 1\n" if clock_tree else "") +
                   "source flow/report_place.tcl\n" +
                   (f"read_spef {spef}\n"
-                   "set loop_path [lindex [find_timing_paths -from $threshold_cells -to $threshold_d -path_delay max] 0]\n"
+                   "set loop_path [lindex [find_timing_paths -from $loop_sources -to $loop_ends -path_delay max] 0]\n"
                    "puts [format \"threshold loop extracted slack %.1f ps\" [get_property $loop_path slack]]\n"
                    if spef else ""))
 status, output, log = run("threshold_loop", ["openroad", "-exit", "-no_init", "-no_splash", str(script)],
