@@ -12,8 +12,7 @@ REVISION (``interface.rst``), with its own abstract, models and mode constraints
 Release 1.4 (run r25) is a new layout with the function of 1.3 and the same outline, pins and pin shapes
 (``make check-abstract-1.3``). ``views/`` holds the views of 1.4. The figures below are still r22's unless a line names
 r25: the port arcs of 1.4 have not been tabled yet. On 1.4 signoff reads a register insertion of 367.7 ps and a skew of
-70.8 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree, and hold at FF is +2.2 ps inside the
-block, so the top keeps its own hold margin at the block's ports.
+70.8 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree.
 
 Views
 -----
@@ -26,7 +25,8 @@ Views
      - built from
      - leaves out
    * - ``tkm.gds``
-     - the routed database after the ECO and the routed hold step, with fill, streamed with the kit's cell GDS
+     - the final block with fill, streamed with the kit's cell GDS. On r25 that is the routed ECO block (``FINAL_FROM``
+       eco), without the routed hold step
      - the SRAM layout: ``fakeregfile_128x64`` has no GDS in the kit, so its cell is empty
    * - ``tkm.lef`` (committed)
      - the routed database, by ``write_abstract_lef`` with its default merging of shapes
@@ -120,31 +120,34 @@ Clocks and resets
 - The 643 registers on port paths, the scan chain ends among them, lie within 29.9 ps (SS), 22.7 ps (TT) and 18.5 ps
   (FF) of the mean clock arrival, against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at 941 ps. The
   latest is ``u_ingress.lane_data[158]``.
-- Hold inside the block meets with at least +10 ps at every corner in both modes, as the table below gives, because
-  flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this kit. A top that times the
-  block flat, with its own extraction and its own choice of reference register, should still find the block's hold
-  met. Hold does not depend on the period, so both grades have the same figures.
+- Hold inside the block meets at every corner in both modes (table below, r25), but misses the aim of +10 ps at FF.
+  At FF with the sign-off constraints, ten scan shift endpoints (worst +2.2 ps) and six functional ones (worst +8.7 ps)
+  lie below 11 ps (r25). Flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this
+  kit, so a top that times the block flat should expect -3.8 to -1.8 ps on the worst SI pin at FF, +2.7 ps or more on
+  the functional endpoints at FF and +6.6 ps or more at TT (r25). These paths start and end inside the block, so the
+  top's hold margin at the block's ports does not reach them. Hold does not depend on the period, so both grades have
+  the same figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 20 20 44
 
    * - corner
-     - hold, ``func``
-     - hold, ``shift``
-     - worst endpoint
+     - hold, ``func`` (r25)
+     - hold, ``shift`` (r25)
+     - worst endpoint (r25)
    * - FF
-     - +11.4 ps
-     - +11.4 ps
-     - an SI pin in bank 5
+     - +2.2 ps
+     - +2.2 ps
+     - an SI pin, on a scan shift path
    * - TT
-     - +23.4 ps
-     - +23.4 ps
-     - an SI pin in the crossbar
+     - +12.6 ps
+     - +12.6 ps
+     - not recorded
    * - SS
-     - +38.3 ps
-     - +38.3 ps
-     - an SI pin in the register block
+     - +33.0 ps
+     - +33.0 ps
+     - not recorded
 
 - The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
 

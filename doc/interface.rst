@@ -108,8 +108,9 @@ Result stream
 -------------
 
 At the end of a query the unit sends its surviving documents, highest score first, with ties ordered by lower document ID.
-The final beat has ``res_last``. A query in which no document scored above zero sends no beat. The number of beats is at most
-``SORT_DEPTH`` (24) and is reported in ``RESULT_COUNT``.
+The final beat has ``res_last``. Once the first beat is offered, ``res_valid`` stays 1 until the final beat is accepted,
+unless a core reset cuts the packet. A query in which no document scored above zero sends no beat. The number of beats is
+at most ``SORT_DEPTH`` (24) and is reported in ``RESULT_COUNT``.
 
 Scoring
 -------
@@ -167,7 +168,8 @@ from the constant REVISION field. The table is that of releases 1.3 and 1.4. The
    * - 0x01C
      - ``DROPPED_COUNT``
      - R
-     - bits 23:0, postings dropped below the window in this query
+     - bits 23:0, postings dropped below the window in this query. After an abort it holds the drops made up to the
+       edge at which the abort acts.
    * - 0x020
      - ``POSTING_COUNT``
      - R
@@ -175,15 +177,16 @@ from the constant REVISION field. The table is that of releases 1.3 and 1.4. The
    * - 0x024
      - ``CYCLE_COUNT``
      - R
-     - bits 31:0, ``core_clk`` cycles from the first to the last accepted posting of the query, both counted
+     - bits 31:0, ``core_clk`` cycles from the first to the last posting counted in ``POSTING_COUNT``, both counted
 
 Unused bits read 0 and are ignored on write. ``apb_prdata`` is 0 on writes and on errors, and ``apb_prdata`` and ``apb_pslverr``
-are 0 outside the cycle in which ``apb_pready`` is 1.
+are 0 outside the cycle in which ``apb_pready`` is 1, apart from the first ``apb_clk`` cycle of an APB reset.
 
 Status bits:
 
-- BUSY is 1 from an accepted START until the query has ended. A query ends when its final result beat is accepted, at once
-  when no document survived, or, after an abort, when every discarding lane has accepted its ``post_last``.
+- BUSY is 1 from an accepted START until the query has ended. A query ends two ``core_clk`` edges after the edge that
+  accepts its final result beat, at once when no document survived, or, after an abort, when every discarding lane has
+  accepted its ``post_last``.
 - DONE is set when a query ends normally. ABORTED is set when a query ends by abort.
 - DISCARDING is 1 while some lane discards after an abort.
 - REFUSED is set when a write is refused because the unit is busy.
@@ -201,14 +204,18 @@ figure measures the unit and not its senders.
 APB accesses
 ------------
 
-Each access completes with ``apb_pready`` after a handshake with the core clock domain, in five to six ``apb_clk`` cycles.
+Each access completes with ``apb_pready`` after a handshake with the core clock domain, in six ``apb_clk`` cycles from the
+setup cycle to the cycle with ``apb_pready``, both counted. The request is raised at the first ``apb_clk`` edge at which
+``apb_psel`` and ``apb_penable`` are both 1. The core acknowledges it three or four ``core_clk`` edges later and performs the
+access on the edge of the acknowledge.
+
 ``apb_pslverr`` is 1 and the access has no effect in these cases:
 
 - the address is not in the table,
 - a write to a read-only register,
 - a write to ``LANE_MASK``, ``WINDOW_BASE``, ``WEIGHT_LO`` or ``WEIGHT_HI``, or a write with START and not ABORT, while BUSY is 1
   (REFUSED is set),
-- an access whose request was already raised when a core reset ended (see below).
+- an access whose request was raised before a core reset ended and not acknowledged before the reset (see `Resets`_).
 
 Each of these accesses sets ERROR, also one that does not complete on the bus because ``apb_rst_n`` fell while it was in
 progress. The access that sets or clears ERROR completes exactly as it would without it, with the same data, error and timing,
@@ -236,9 +243,10 @@ A START with ``LANE_MASK`` at 0 ends the query at once with DONE and no result.
 Abort
 -----
 
-ABORT ends a running query without results. The unit forgets every posting and score of the query at once. Each enabled lane
-that has not accepted its ``post_last`` then keeps ``post_ready`` at 1 and discards postings up to and including its
-``post_last``, so that the sender finishes its list. BUSY stays 1 and DISCARDING is 1 until all such lanes are done.
+ABORT ends a running query without results. It acts two ``core_clk`` edges after the edge that acknowledges its write,
+and the unit then forgets every posting and score of the query at once. Each enabled lane that has not accepted its
+``post_last`` then keeps ``post_ready`` at 1 and discards postings up to and including its ``post_last``, so that the
+sender finishes its list. BUSY stays 1 and DISCARDING is 1 until all such lanes are done.
 
 If the results are being sent, the beat on offer completes unchanged. If its ``res_last`` was 0, one more beat follows, the
 next entry in order with ``res_last`` at 1. The packet is then complete and the query ends with ABORTED. An abort before the
@@ -248,7 +256,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously at the pin and act on the next rising edge of their own clock and for as long as they
-are low. They are released on a clock edge.
+are low. They are released on a clock edge. A pulse shorter than a clock period still resets the whole domain, as long as it
+meets the minimum pulse width of the synchronizer's ``DFFASRHQNx1``.
 
 ``core_rst_n`` alone:
 
@@ -257,9 +266,11 @@ are low. They are released on a clock edge.
 - ``post_ready`` and ``res_valid`` are 0 from the first edge of the reset until the registers are written and START is
   performed again.
 - Every register returns to 0.
-- An APB access whose acknowledge was given before the reset completes normally. Every other access in progress waits and then
-  ends with ``apb_pslverr`` and no effect, once the reset has ended, and sets ERROR. The first access raised after the reset
-  is performed normally, also in the first ``apb_clk`` cycle after the reset ends.
+- An APB access whose acknowledge was given before the reset completes normally. For APB requests the reset ends on the
+  second ``core_clk`` edge after ``core_rst_n`` rises. A request raised after that edge is performed normally, as is an
+  access that starts in the first ``apb_clk`` cycle after the pin rises. Every other access in progress waits, ends with
+  ``apb_pslverr`` and no effect once the reset has ended, and sets ERROR. An access that meets a core reset completes
+  within six ``apb_clk`` cycles after ``core_rst_n`` rises.
 
 ``apb_rst_n`` alone:
 
@@ -267,7 +278,9 @@ are low. They are released on a clock edge.
   the bus, and it may or may not take effect in the core, depending on whether its request had been seen. The master is reset
   with it.
 - The core keeps its registers and a running query, which completes. Its result stream is not affected.
-- An access in the first cycle after the reset ends is performed normally, once the core side has seen the old request fall.
+- An access that starts in the first cycle after the pin rises is performed normally, once the core side has seen the old
+  request fall. It takes up to seven ``apb_clk`` cycles, one more than usual, because the front end leaves reset on the
+  third ``apb_clk`` edge after the pin rises.
 
 Release 1.2 part
 ----------------
@@ -300,15 +313,19 @@ Where requests meet
      - no effect, no error
    * - START and ABORT in one write
      - ABORT
-   * - ABORT in the cycle in which the query ends normally
-     - the query ends with DONE, and the abort has no effect
+   * - ABORT near the acceptance of the final result beat
+     - acting up to two ``core_clk`` edges after the edge that accepts the beat: the query ends with ABORTED, and its packet
+       is complete. Acting later: no effect, DONE.
+   * - ABORT while lanes discard after an abort
+     - the discarding lanes go on discarding up to their ``post_last``, and the query ends with ABORTED when all are done
    * - configuration write while BUSY
      - refused with ``apb_pslverr``, REFUSED and ERROR set, the value is unchanged
    * - an access answered with an error and a write of CLEAR_ERROR, one after the other
      - in the order in which their requests are seen by the core. The APB bus allows one access at a time, so the order is
        that of the bus.
    * - core reset meets an APB access
-     - acknowledged before the reset: completes normally. Otherwise: ends with ``apb_pslverr`` and no effect.
+     - acknowledged before the reset: completes normally. Raised after the reset ends: performed normally. Otherwise: ends
+       with ``apb_pslverr`` and no effect.
    * - APB reset meets a running query
      - the query completes
    * - offered posting before START, or after the lane's ``post_last``

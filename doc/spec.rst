@@ -171,7 +171,8 @@ only its capturing flops were left LVT. A register slice therefore sits between 
   is full, else the sorter's beat on offer, which the slice takes on the abort edge. The sorter then empties its own
   registers.
 - A core reset clears both valid flops and ``res_last``, and ``res_valid`` stays ANDed with the reset. ``res_last`` loads
-  only with a beat, so it is 0 and known whenever ``res_valid`` is 0 (the sorter's own last flag has no reset).
+  only with a beat, so it is 0 and known whenever ``res_valid`` is 0, apart from the first cycle of a core reset (the
+  sorter's own last flag has no reset).
 
 The slice adds one cycle of latency to the first beat of a drain. The top-level bench never aborts while the slice is
 still empty and the sorter already offers its first beat, so ``tests/tkm_result_slice_tb.sv`` drives the slice alone with
@@ -836,8 +837,8 @@ Timing at SS with 5% derate early and late, 28 ps setup uncertainty and a 10% de
      - estimate
    * - threshold loop
      - clock-to-Q, 24-bit compare, select, 24-bit 3:1 mux, about 400 ps before wire. The loop's cells must stay within a few
-       micrometres, so the threshold register drives nothing else. Its worst slack and the bounding box of its cells are
-       reported on every run.
+       micrometres, so the threshold register drives nothing else. The loop ends at the D pins of the threshold register
+       and of its four copies. Its worst slack and the bounding box of its cells are reported on every run.
    * - bank read, add, write
      - 240 ps macro access (218 ps typical plus 10%, an estimate), 24-bit saturating add, forward mux and 50 ps macro setup,
        about 700 ps
@@ -888,8 +889,8 @@ routed step only mends what routing leaves:
      - functional paths
      - scan shift paths
    * - after the tree, at global route
-     - 25 ps
-     - 18 ps
+     - 22 ps
+     - 15 ps
    * - ECO swaps (floor)
      - 11 ps
      - 11 ps
