@@ -5,7 +5,7 @@ CHECK_DATABASE ?= build/tkm/final.odb
 CHECK_FLOORPLAN ?= build/tkm/floorplan.odb
 CHECK_SYNTH ?= build/tkm/synth.v
 
-.PHONY: checks check-scan check-x check-targets check-slice check-xbar-mutant
+.PHONY: checks check-scan check-x check-targets check-slice check-query check-xbar-mutant
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan: final
@@ -29,6 +29,22 @@ check-slice:
 	build/checks/slice/slice_tb | tee build/checks/slice/slice_tb.log
 	grep -q "^BENCH PASS" build/checks/slice/slice_tb.log
 
+# WHOLE-BLOCK QUERY CASES
+# A second ABORT while every lane discards, and a score that ends exactly at the saturation bound, one below and one
+# above it. Both tests run even when the first fails. Lines from Verilator itself begin with a dash.
+QUERY_TESTS := second_abort saturate_exact
+
+check-query:
+	mkdir -p build/checks/query
+	verilator --binary --timing --assert -Wno-fatal -j 4 --timescale 1ns/1ps --top-module tkm_query_tb \
+	  --Mdir build/checks/query -o query_tb $(RTL_FILES) tb/models/*.sv tests/tkm_query_tb.sv
+	status=0; \
+	for test in $(QUERY_TESTS); do \
+	  build/checks/query/query_tb +verilator+quiet +test=$$test | tee build/checks/query/$$test.log; \
+	  grep -v "^- " build/checks/query/$$test.log | tail -n 1 | grep -qx "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
 # CROSSBAR REQUEST REGISTER MUTANT
 # Loading bank 4's request registers in every cycle must prove equal at the crossbar and bank 4, and never loading
 # them must be found different.
@@ -36,7 +52,7 @@ check-xbar-mutant:
 	python3 scripts/prove_xbar_mutant.py --work build/checks/xbar_mutant/high
 	python3 scripts/prove_xbar_mutant.py --mutant low --work build/checks/xbar_mutant/low; test $$? -eq 1
 
-checks: check-scan check-x check-targets check-slice check-xbar-mutant check-abstract-1.3
+checks: check-scan check-x check-targets check-slice check-query check-xbar-mutant check-abstract-1.3
 
 # MEASUREMENTS
 # Power by group from a sign-off run's own tables, the cells of each stage by cause, and the hold that each stage

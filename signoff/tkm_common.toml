@@ -2,6 +2,12 @@
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# DIRECTED QUERY CASES
+[[extra_bench]]
+top = "tkm_query_tb"
+files = ["tests/tkm_query_tb.sv"]
+plusargs = ["+test=second_abort", "+test=saturate_exact"]
+
 # PORT LIMITS BEYOND THE LOCKED ONES
 [[timing.port]]
 name = "scan_*"
@@ -74,4 +80,16 @@ says = "FAIL OBS clear of the keep-out"
 name = "slice_take_unguarded"
 patch = "tests/faults/slice_take_unguarded.patch"
 command = "make check-slice"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "ingress_second_abort"
+patch = "tests/faults/ingress_second_abort.patch"
+command = "make check-query"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "bank_saturate_carry"
+patch = "tests/faults/bank_saturate_carry.patch"
+command = "make check-query"
 says = "BENCH FAIL"
