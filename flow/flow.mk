@@ -301,10 +301,8 @@ hold_eco: $(FLOW_OUT)/hold_eco.odb
 # FINISH
 # Fill goes in last, on the block after the hold step's ECO, the hold block, the ECO block or the routed one as
 # FINAL_FROM says, so that the final database, DEF, netlist and GDS all come from one block. The SRAM has no layout of
-# its own, so its cell stays empty in the GDS. Release 1.4 is finished from the ECO block: on r25 the routed hold
-# step left 18 router violations in three attempts, the same ones each time, also with every net within a micron of
-# them routed again, while the ECO block held hold at +2.2 ps at FF.
-FINAL_FROM ?= eco
+# its own, so its cell stays empty in the GDS.
+FINAL_FROM ?= hold_eco
 
 $(STAMPS)/final: FORCE | $(FLOW_OUT)/$(FINAL_FROM).odb
 	$(call stamp,$(FLOW_OUT)/$(FINAL_FROM).odb flow/finish.tcl flow/power_sources.py flow/layout_picture.py \
