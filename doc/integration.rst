@@ -9,10 +9,11 @@ run of either grade compares the built copies with them.
 
 Release 1.3 (tag ``v1.3``) is the 1.2 base layers with a metal-only ECO that added the ERROR bit, CLEAR_ERROR and
 REVISION (``interface.rst``), with its own abstract, models and mode constraints (``views/tkm_eco1*`` on that tag).
-Release 1.4 (run r25) is a new layout with the function of 1.3 and the same outline, pins and pin shapes
-(``make check-abstract-1.3``). ``views/`` holds the views of 1.4. The figures below are still r22's unless a line names
-r25: the port arcs of 1.4 have not been tabled yet. On 1.4 signoff reads a register insertion of 367.7 ps and a skew of
-70.8 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree.
+Release 1.4 (tag ``v1.4``, run r25) is a new layout with the function of 1.3. Release 1.5 (run r26) is a new layout of
+the 1.4 design that meets the abort and saturation rules of ``interface.rst``, with the same outline, pins and pin shapes
+(``make check-abstract-1.3``). ``views/`` holds the views of 1.5. The figures below are r26's where a line names it and
+r22's otherwise: the port arcs of 1.4 and 1.5 have not been tabled. On 1.5 signoff reads a register insertion of
+358.4 ps and a skew of 49.8 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree.
 
 Views
 -----
@@ -25,8 +26,8 @@ Views
      - built from
      - leaves out
    * - ``tkm.gds``
-     - the final block with fill, streamed with the kit's cell GDS. On r25 that is the routed ECO block (``FINAL_FROM``
-       eco), without the routed hold step
+     - the routed database after the ECO, the routed hold step and its ECO (``FINAL_FROM`` hold_eco), with fill,
+       streamed with the kit's cell GDS
      - the SRAM layout: ``fakeregfile_128x64`` has no GDS in the kit, so its cell is empty
    * - ``tkm.lef`` (committed)
      - the routed database, by ``write_abstract_lef`` with its default merging of shapes
@@ -102,7 +103,7 @@ Power
   again above it. The pitch is the largest multiple of 0.064 um up to 10.8 um that puts the last pair 2 um inside the
   east edge.
 - The top's M8 straps cross them and feed them through V7 vias at the crossings. The block's static IR drop
-  (1.44%, 10.1 mV, with ``core_clk`` at 833 ps) was judged with sources at those crossings, for top M8 straps every 21.6 um for each net, ``VDD``
+  (1.42%, 9.9 mV, with ``core_clk`` at 833 ps, r26) was judged with sources at those crossings, for top M8 straps every 21.6 um for each net, ``VDD``
   and ``VSS`` alternating (``signoff/tkm_power.toml``). The top must keep its M8 strap pitch at or below that.
 - The limit of 2% a rail is the block's own share. The drop in the top's grid comes on top and must be budgeted there.
 
@@ -113,41 +114,39 @@ Clocks and resets
   inside the block is synchronized.
 - ``core_rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are synchronized inside. They act on the next edge of
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.
-- The ``core_clk`` insertion delay at the registers is 321.7 ps at SS and 195.2 ps at FF, with 96.6 ps and 60.8 ps of
-  spread. The macros' clock pins see 331.3 ps at SS and 197.4 ps at FF on average, the write clocks of the SRAMs later
-  than their read clocks on purpose (``spec.rst``). The top balances its own registers at the lanes and the result stream
+- The ``core_clk`` insertion delay at the registers is 382.3 ps at SS and 227.3 ps at FF, with 52.6 ps and 38.2 ps of
+  spread (r26, ``scripts/clock_report.tcl``). The macros' clock pins see 396.9 ps at SS and 231.7 ps at FF on average,
+  the write clocks of the SRAMs later than their read clocks on purpose (``spec.rst``). The top balances its own registers at the lanes and the result stream
   against the insertion delay in the models.
-- The 643 registers on port paths, the scan chain ends among them, lie within 29.9 ps (SS), 22.7 ps (TT) and 18.5 ps
-  (FF) of the mean clock arrival, against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at 941 ps. The
-  latest is ``u_ingress.lane_data[158]``.
-- Hold inside the block meets at every corner in both modes (table below, r25), but misses the aim of +10 ps at FF.
-  At FF with the sign-off constraints, ten scan shift endpoints (worst +2.2 ps) and six functional ones (worst +8.7 ps)
-  lie below 11 ps (r25). Flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this
-  kit, so a top that times the block flat should expect -3.8 to -1.8 ps on the worst SI pin at FF, +2.7 ps or more on
-  the functional endpoints at FF and +6.6 ps or more at TT (r25). These paths start and end inside the block, so the
-  top's hold margin at the block's ports does not reach them. Hold does not depend on the period, so both grades have
-  the same figures.
+- The 642 registers on port paths, the scan chain ends among them, lie within 25.3 ps (SS), 19.2 ps (TT) and 16.4 ps
+  (FF) of the mean clock arrival (r26, signoff), against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at
+  941 ps. The latest is ``u_ingress.skid_data[3]``.
+- Hold inside the block meets with at least +12.1 ps at every corner in both modes (table below, signoff on r26), so
+  the aim of +10 ps holds. Flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this
+  kit, so a top that times the block flat should expect at least +6.1 ps at FF, +12.0 ps at TT and +19.1 ps at SS.
+  These paths start and end inside the block, so the top's hold margin at the block's ports does not reach them. Hold
+  does not depend on the period, so both grades have the same figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 14 14 14 58
 
    * - corner
-     - hold, ``func`` (r25)
-     - hold, ``shift`` (r25)
-     - worst endpoint (r25)
+     - hold, ``func``
+     - hold, ``shift``
+     - worst endpoint in both modes (r26)
    * - FF
-     - +2.2 ps
-     - +2.2 ps
-     - an SI pin, on a scan shift path
+     - +12.1 ps
+     - +12.1 ps
+     - ``u_prune.group_score[206]``, SI pin, from ``u_cand_queue.out_doc[4]``
    * - TT
-     - +12.6 ps
-     - +12.6 ps
-     - not recorded
+     - +18.0 ps
+     - +18.0 ps
+     - ``g_bank[6].u_bank.write_scores[2]``, SI pin, from ``g_bank[7].u_bank.fifo_scores[140]``
    * - SS
-     - +33.0 ps
-     - +33.0 ps
-     - not recorded
+     - +25.1 ps
+     - +25.1 ps
+     - ``g_bank[6].u_bank.write_scores[2]``, SI pin, from ``g_bank[7].u_bank.fifo_scores[140]``
 
 - The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
 

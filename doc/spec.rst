@@ -812,6 +812,13 @@ The locked limits of both grades hold. These targets are the specification's own
    * - abstract equal to 1.3's on size, pins and pin shapes, port arcs of both grades beside 1.3's
      - ``scripts/compare_abstract.py`` against the abstract of tag ``v1.3``, ``make views-arcs``
 
+Release 1.5
+-----------
+
+Release 1.5 (run r26) is a new layout of the 1.4 design with the same flow, outline, pins and pin shapes. It meets two
+rules of ``interface.rst`` that 1.4 broke: an ABORT while lanes discard leaves them discarding, and SATURATED is set by a
+score of exactly 2^24 - 1. ``tests/tkm_query_tb.sv`` covers both (``make check-query``).
+
 Earlier releases
 ----------------
 
@@ -902,7 +909,7 @@ The routed hold step puts one LVT delay cell at each endpoint below its margin t
 the new cells and routes only the nets that it touched. It stops when more than 200 endpoints need a cell
 (``HOLD_MAX_ENDPOINTS``), and it never routes the whole block again, since that moved setup at SS by 16 ps in r19.
 When the router leaves violations, the nets that its report names and the signal nets of every cell within a micron
-of a violation lose their wires and are routed once more, within three attempts. On r25 that left the same 18
-violations, so release 1.4 is finished from the routed ECO block (``FINAL_FROM`` eco) and the step stays in the flow for
-a later run.
+of a violation lose their wires and are routed once more, within three attempts. The final block is the one after the
+step and its ECO (``FINAL_FROM`` hold_eco). ``FINAL_FROM`` eco finishes from the routed ECO block instead, as release
+1.4 was, when the step cannot route its cells clean.
 

@@ -401,3 +401,18 @@ Runs
      - 62,999
      - +265.7 (833 ps)
      - ``t02_t05_r25_release_14.rst``
+   * - r26
+     - 877b3ac from an empty build, finished from the hold step's block at 4372025, signed at 052b722
+     - release 1.5: routed, ECO, routed hold step with 0 router violations, final
+     - +11.2 at 833 ps, +119.2 at 941 ps
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 8,355.5
+     - 62,962
+     - +86.3 (833 ps, to the register and its four copies)
+     - ``r26_release_15.rst``
+
+The loop slack of runs up to r25 was timed to the threshold register alone, and from r26 on to the register and
+prune's four threshold copies.

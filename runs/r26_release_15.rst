@@ -1,0 +1,204 @@
+r26: second abort, saturation bound and the whole threshold loop, release 1.5
+=============================================================================
+
+Release 1.5 is the 1.4 design with two RTL faults mended, laid out anew with the flow of 1.4. The run started from a
+clean clone at 877b3ac with an empty build folder, 8 threads for every flow stage, and was finished from the block after
+the routed hold step in a copy of its build (the same databases, the hold step and its ECO added) at 4372025.
+
+Faults and mends
+----------------
+
+A second ABORT while lanes discard ended the query. In ``tkm_ingress`` a lane's next discard state on ``query_abort``
+was ``active & ~last_taken``, and a lane that already discards has ``active`` at 0, so the second abort cleared its
+discard, DISCARDING fell and the aligner's ``abort_end`` ended the query with the rest of each list still on offer. The
+next START took those postings as its own. A discarding lane now keeps its discard, ``(active | discard) & ~last_taken``.
+The aligner, sorter and result slice were read for the same assumption of one abort: a second ``query_abort`` flushes
+what the first already emptied, leaves the counters alone, and meets a slice whose last beat is already marked, so
+they are unchanged.
+
+SATURATED stayed 0 for a score of exactly 2^24 - 1, since ``tkm_bank`` set ``saturated`` from the carry of the 25-bit
+sum (``sum[24]``), which is 1 only above 2^24 - 1. It now compares the sum with 2^24 - 1, at or above.
+
+``tests/tkm_query_tb.sv`` drives the whole unit through both cases (``make check-query``, in ``make ci`` and
+``make checks``, and an extra bench of the sign-off runs). The planted faults that restore the old lines fail it::
+
+    BENCH FAIL post_ready[0] fell while the lane discards, 66 of 200 postings sent (test second_abort, 677.820 ns)
+    BENCH FAIL query ends with STATUS 10000002, expected 10000202 (test saturate_exact, 797.611 ns)
+
+The locked bench passes with the same throughput, 32,722 postings in 6,734 cycles.
+
+The threshold loop
+------------------
+
+The placement report and ``scripts/targets.py`` timed the loop from the threshold register to its own D pins, so the
++265.7 ps of r25 was the local ring. The select output also loads prune's four threshold copies at the mouths of the
+bank-pair channels, and a candidate inserted in cycle n prunes through them in cycle n+1. The report now times every
+path from the threshold, candidate and entry ``SORT_DEPTH-2`` registers to the D pins of the register and of the four
+copies, and boxes every cell on them. At placement on r26 (SS, 833 ps, estimated wires)::
+
+    threshold loop slack 73.5 ps
+    threshold loop cone 548 cells in box 75.5 35.6 156.4 74.0 um
+    threshold register to itself 153 cells in box 107.8 53.5 116.2 62.9 um
+    u_sorter.threshold            155.7 ps  u_sorter.candidate_score[15]$_SDFF_PP0_/QN
+    u_prune.threshold_copy0        73.5 ps  u_sorter.candidate_score[16]$_SDFF_PP0_/QN
+    u_prune.threshold_copy1        73.6 ps  u_sorter.candidate_score[16]$_SDFF_PP0_/QN
+    u_prune.threshold_copy2        77.5 ps  u_sorter.candidate_score[16]$_SDFF_PP0_/QN
+    u_prune.threshold_copy3        79.4 ps  u_sorter.candidate_score[16]$_SDFF_PP0_/QN
+
+The copies are the far end of the loop, 80 ps closer to the limit than the ring. On the final block, extracted,
+``make check-targets`` reads::
+
+    threshold_loop_slack_ss_ps 86.3 0 PASS
+    threshold_loop_cone_cells 569 report INFO
+    threshold_loop_cone_size_um 80.9x38.4 report INFO
+    threshold_loop_ring_cells 153 report INFO
+    threshold_loop_ring_size_um 8.5x9.4 report INFO
+
+The loop meets 833 ps in one cycle with 86.3 ps to spare. Its box spans the sorter and the four channel mouths, while
+the ring from the register back to itself stays within 8.5 x 9.4 um.
+
+The layout
+----------
+
+The flow's own summaries at SS (setup, 833 ps) and FF (hold), functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - cells
+   * - placement
+     - +20.8 ps
+     - not timed
+     - 58,105
+   * - tree, before repair
+     - -129.1 ps
+     - -51.3 ps
+     - 60,073
+   * - tree
+     - -6.1 ps
+     - +13.2 ps
+     - 62,765
+   * - global route
+     - -22.7 ps
+     - +15.0 ps
+     - 62,955
+   * - detailed route, extracted
+     - -37.6 ps
+     - +8.1 ps
+     - 62,955
+   * - routed ECO, 292 cells to SLVT in place
+     - +11.2 ps
+     - +8.1 ps
+     - 62,955
+   * - routed hold step and its ECO
+     - +11.2 ps
+     - +11.1 ps
+     - 62,962
+
+Detailed routing ended with 0 violations in 1,361 s. The routed ECO left the port window at SS at 25.3 ps::
+
+    ECO: round 1, 146 endpoints below 10 ps, 292 swaps kept, 0 undone for hold, setup WNS 11.2 ps TNS 0.0 ps at ss,
+    hold WNS 8.1 ps TNS 0.0 ps at ff, SLVT 1.91%
+    port window at ss: 642 port registers -8.4 to +25.3 ps from the register mean of 358.4 ps, worst
+    u_ingress.skid_data[3]$_DFFE_PP_/CLK, limit 41.65 ps, aim 25 ps
+
+The routed hold step then put a ``BUFx2`` on each of the 7 endpoints below 11 ps at FF and routed their nets clean in
+its first attempt, where on r25 it had left 18 router violations in three::
+
+    HOLD: 7 endpoints below 11.0 ps at ff before, 0 after, 7 cells inserted (BUFx2 7), 0 removed again, hold WNS 8.1 ->
+    11.1 ps at ff, setup WNS 11.2 -> 11.2 ps at ss, 0 router violations after 1 route attempts, run time 675 s
+
+So 1.5 is finished from that block (``FINAL_FROM`` hold_eco, the default again). The flow took 82 minutes of stage
+time from synthesis to the final GDS, the hold step 11 of them.
+
+Sign-off
+--------
+
+``make signoff NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran at 052b722, with the views of r26 committed,
+in the clone of the run::
+
+    SIGNOFF PASS tkm: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS tkm_1200: 30 passed; not applicable: frozen, antenna, levels, record
+
+The own checks that follow passed (scan shift through 8 chains and 7,799 flops, four-state reset on the RTL and the
+synthesized netlist, targets, the slice bench, ``make check-query``, the crossbar mutant proof) up to
+``make check-abstract-1.3``, which stopped because the clone had no tag ``v1.3``. With the tags fetched it passed::
+
+    PASS abstract: MACRO tkm SIZE 178.416 BY 120.96, 436 pins and 476 pin shapes match build/flow/views/tkm_1.3.lef
+
+With the recorded figures committed (e3af6a9), ``signoff run --release`` of both on the same build::
+
+    SIGNOFF PASS tkm: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tkm_1200: 31 passed; not applicable: frozen, antenna, levels
+
+Before and after
+----------------
+
+Figures of signoff unless marked. Both runs at 833 ps unless a row names 941 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - r25 (1.4)
+     - r26 (1.5)
+   * - setup at SS, 833 / 941 ps
+     - +10.5 / +118.5 ps
+     - +11.2 / +119.2 ps
+   * - hold at FF, TT, SS, both modes (at least 0, aim +10 ps)
+     - +2.2, +12.6, +33.0 ps
+     - +12.1, +18.0, +25.1 ps
+   * - shift-mode setup at SS
+     - +309.7 ps
+     - +310.4 ps
+   * - port registers from the mean at SS (at most 41.65 ps)
+     - 40.4 ps
+     - 25.3 ps
+   * - register skew and insertion at SS
+     - 70.8, 367.7 ps
+     - 49.8, 358.4 ps
+   * - threshold loop (own check)
+     - +265.7 ps, to the register alone
+     - +86.3 ps, to the register and its four copies
+   * - logic power at TT, 833 / 941 ps (at most 25.64 / 22.91 mW)
+     - 20.73 / 18.57 mW
+     - 20.88 / 18.71 mW
+   * - IR drop, 833 / 941 ps (at most 2%)
+     - 1.42 / 1.34%
+     - 1.42 / 1.34%
+   * - synthesized cells
+     - 58,867
+     - 58,950
+   * - cells added after placement (``make report-cells``, at most 7,408)
+     - 4,873
+     - 4,857
+   * - final cells, cell area
+     - 62,999, 8,451.9 um2
+     - 62,962, 8,355.5 um2
+   * - hold cells
+     - 2,888
+     - 2,831
+   * - SLVT share (at most 32%)
+     - 2.1%
+     - 1.9%
+   * - routed hold step
+     - 18 router violations in 3 attempts, not used
+     - 7 cells, 0 violations in 1 attempt, used
+   * - throughput
+     - 4.86, peak 8
+     - 4.86 (32,722 postings in 6,734 cycles), peak 8
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The two mends cost 83 synthesized cells. Logic power rose by 0.15 mW at 833 ps, within the target.
+
+Not run
+-------
+
+- The metal-only rehearsal (``make eco-rehearsal``) and ``make views-arcs`` were not run on r26.
+- Gate-level simulation with delays and timing of the block inside a top were not run. Figures that involve the SRAMs
+  rest on its typical-only model and are estimates.

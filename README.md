@@ -6,62 +6,64 @@ window, pruned against a one-cycle threshold loop and insertion-sorted. It is ha
 `fakeregfile_128x64` two-port SRAMs, in a block of 178.416 x 120.960 um, and one layout serves two speed grades: `tkm` with
 `core_clk` at 1.0625 GHz (941 ps) and `tkm_1200` at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C.
 
-![layout of release 1.4, run r25](runs/r25_final.png)
+![layout of release 1.5, run r26](runs/r26_final.png)
 
-The routed layout of release 1.4 (run r25). The unit picture is `runs/r25_units.png`, and the `core_clk` tree, drawn
-from each tree driver to its loads by level with the clock gates in cyan, is `runs/r25_clock_tree.png`.
+The routed layout of release 1.5 (run r26). The unit picture is `runs/r26_units.png`, and the `core_clk` tree, drawn
+from each tree driver to its loads by level with the clock gates in cyan, is `runs/r26_clock_tree.png`.
 
-**Status: Release 1.4 (run r25) is signed off at both grades by `make signoff --record` at 6b64e76 and tagged v1.4
-and by `signoff run --release` of both at 970e171 on the same build (SIGNOFF PASS, 31 checks each). It is a new layout with the function of 1.3 that takes 27% of the
-logic power and 56% of the cells added after placement out of the block.** Release 1.3 (tag v1.3, run r24) stays
-buildable from its tag, as do 1.2, 1.1 and 1.0 from v1.2, v1.1 and v1.0, and their sign-off stands in their run records. A
-tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures below come from r25
-at 6b64e76 unless a row names another run. The before-and-after table against r22 (1.2) and r24 (1.3) for every target
-is in `runs/t02_t05_r25_release_14.rst`.
+**Status: Release 1.5 (run r26) is signed off at both grades by `make signoff --record` at 052b722 and by
+`signoff run --release` of both at e3af6a9 on the same build (SIGNOFF PASS, 31 checks each). It is a new layout of the
+1.4 design in which a second ABORT while lanes discard leaves them discarding and a score of exactly 2^24 - 1 sets
+SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4, run r25)
+stays buildable from its tag, as do 1.3, 1.2, 1.1 and 1.0 from v1.3, v1.2, v1.1 and v1.0, and their sign-off stands in
+their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
+below come from r26 at 052b722 unless a row names another run. The before-and-after table against r25 is in
+`runs/r26_release_15.rst`.
 
-## Targets and results of release 1.4, `tkm_1200` (833 ps)
-
-| target | limit | measured | run |
-|---|---|---|---|
-| logic power on the workload at TT | at most 25.64 mW (1.3 less 10%) | 20.73 mW (1.3: 28.49 mW); the SRAMs 47.32 mW besides (estimate, typical-only model), 68.04 mW in all | r25 |
-| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0, aim +10 ps | +10.5 ps | r25 |
-| setup at TT and FF | reported | +108.5 ps (TT), +152.8 ps (FF) | r25 |
-| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +2.2 ps (FF), +12.6 ps (TT), +33.0 ps (SS); the aim is missed at FF | r25 |
-| `shift` mode at 10 ns | slack >= 0 | setup +309.7 ps, hold +2.2 ps | r25 |
-| port registers from the register mean, `core_clk` | <= 41.65 ps | 40.4 ps (SS), 31.4 ps (TT), 26.0 ps (FF), 642 registers | r25 |
-| threshold loop, one cycle, no exception | slack >= 0 | +265.7 ps | r25 (own check) |
-| sustained and peak throughput | >= 4.0 and 8 postings a cycle | 4.86 (32,722 in 6,734 cycles), 8 | r25 |
-| static IR drop per rail, 2 mW per SRAM | <= 2% | 1.42% (10.0 mV) | r25 |
-
-## Targets and results of release 1.4, `tkm` (941 ps)
+## Targets and results of release 1.5, `tkm_1200` (833 ps)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic power on the workload at TT | at most 22.91 mW (1.3 less 10%) | 18.57 mW (1.3: 25.46 mW); the SRAMs 44.62 mW besides (estimate), 63.19 mW in all | r25 |
-| `core_clk` setup at SS | slack >= 0 | +118.5 ps | r25 |
-| setup at TT and FF | reported | +216.5 ps (TT), +260.8 ps (FF) | r25 |
-| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +2.2 ps (FF), +12.6 ps (TT), +33.0 ps (SS) | r25 |
-| `shift` mode at 10 ns | slack >= 0 | setup +417.7 ps, hold +2.2 ps | r25 |
-| port registers from the register mean | <= 47.05 ps | 40.4 ps (SS) | r25 |
-| static IR drop per rail | <= 2% | 1.34% (9.4 mV) | r25 |
+| logic power on the workload at TT | at most 25.64 mW (1.3 less 10%) | 20.88 mW (1.3: 28.49 mW); the SRAMs 47.32 mW besides (estimate, typical-only model), 68.20 mW in all | r26 |
+| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0, aim +10 ps | +11.2 ps | r26 |
+| setup at TT and FF | reported | +110.8 ps (TT), +155.0 ps (FF) | r26 |
+| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +12.1 ps (FF), +18.0 ps (TT), +25.1 ps (SS) | r26 |
+| `shift` mode at 10 ns | slack >= 0 | setup +310.4 ps, hold +12.1 ps | r26 |
+| port registers from the register mean, `core_clk` | <= 41.65 ps | 25.3 ps (SS), 19.2 ps (TT), 16.4 ps (FF), 642 registers | r26 |
+| threshold loop, one cycle, no exception, from the threshold, candidate and entry `SORT_DEPTH-2` registers to the threshold register and its four copies | slack >= 0, slack and box reported | +86.3 ps, 569 cells in a box of 80.9 x 38.4 um | r26 (own check) |
+| sustained and peak throughput | >= 4.0 and 8 postings a cycle | 4.86 (32,722 in 6,734 cycles), 8 | r26 |
+| static IR drop per rail, 2 mW per SRAM | <= 2% | 1.42% (9.9 mV) | r26 |
+
+## Targets and results of release 1.5, `tkm` (941 ps)
+
+| target | limit | measured | run |
+|---|---|---|---|
+| logic power on the workload at TT | at most 22.91 mW (1.3 less 10%) | 18.71 mW (1.3: 25.46 mW); the SRAMs 44.62 mW besides (estimate), 63.33 mW in all | r26 |
+| `core_clk` setup at SS | slack >= 0 | +119.2 ps | r26 |
+| setup at TT and FF | reported | +218.8 ps (TT), +263.0 ps (FF) | r26 |
+| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +12.1 ps (FF), +18.0 ps (TT), +25.1 ps (SS) | r26 |
+| `shift` mode at 10 ns | slack >= 0 | setup +418.4 ps, hold +12.1 ps | r26 |
+| port registers from the register mean | <= 47.05 ps | 25.3 ps (SS) | r26 |
+| static IR drop per rail | <= 2% | 1.34% (9.4 mV) | r26 |
 
 ## Targets of the recovery and of the layout, both grades
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells added after the placement stage | at most 7,408 (r22's 11,113 less a third) | 4,873 (58,126 placed, 62,999 final) | r25 (`make report-cells`) |
-| final cells and cell area | beside r22's 69,280 and 8,814.8 um2 | 62,999 and 8,451.9 um2, 1,260 of the cells spares | r25 |
-| hold cells | reported | 2,888 (r22: 9,137) | r25 |
-| register skew and insertion at SS, signoff | beside r22's 90.5 and 301.7 ps | 70.8 and 367.7 ps (the bank clock gates add insertion) | r25 |
-| die area | 21,581.1 to 21,581.3 um2 | 21,581.2 um2 (178.416 x 120.960 um) | r25 |
-| abstract against 1.3's | size, pins and pin shapes equal | equal, 436 pins and 476 pin shapes | r25 (`make check-abstract-1.3`) |
-| spare cells | 90 groups of 14, every logic cell within about 11 um | 90 groups, 1,260 cells, all free, fixed and do-not-touch | r25 (own check) |
-| monitor keep-out, layers | free on every layer, M1 to M7 | free, nothing above M7 | r25 |
-| SLVT share | <= 32% | 2.1% | r25 (own check) |
-| slew, capacitance, fanout, DRC, LVS, routing, grid | clean | clean, 0 DRC (antennas not judged: the kit has no antenna rules) | r25 |
-| equivalence, bench on RTL and netlists, coverage, mutants | signoff's bars | pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | r25 |
-| scan shift through every chain | all chains | 8 of 8, 7,799 flops | r25 (own check) |
-| no unknown control output after reset (four-state) | none | none, in the RTL and the synthesized netlist | r25 (own check) |
+| cells added after the placement stage | at most 7,408 (r22's 11,113 less a third) | 4,857 (58,105 placed, 62,962 final) | r26 (`make report-cells`) |
+| final cells and cell area | beside r22's 69,280 and 8,814.8 um2 | 62,962 and 8,355.5 um2, 1,260 of the cells spares | r26 |
+| hold cells | reported | 2,831 (r22: 9,137) | r26 |
+| register skew and insertion at SS, signoff | beside r22's 90.5 and 301.7 ps | 49.8 and 358.4 ps (the bank clock gates add insertion) | r26 |
+| die area | 21,581.1 to 21,581.3 um2 | 21,581.2 um2 (178.416 x 120.960 um) | r26 |
+| abstract against 1.3's | size, pins and pin shapes equal | equal, 436 pins and 476 pin shapes | r26 (`make check-abstract-1.3`) |
+| spare cells | 90 groups of 14, every logic cell within about 11 um | 90 groups, 1,260 cells, all free, fixed and do-not-touch | r26 (own check) |
+| monitor keep-out, layers | free on every layer, M1 to M7 | free, nothing above M7 | r26 |
+| SLVT share | <= 32% | 1.9% | r26 (own check) |
+| slew, capacitance, fanout, DRC, LVS, routing, grid | clean | clean, 0 DRC (antennas not judged: the kit has no antenna rules) | r26 |
+| equivalence, bench on RTL and netlists, coverage, mutants | signoff's bars | pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | r26 |
+| abort and saturation cases, planted faults | each case passes, each fault is caught | pass (`make check-query`); 4 of 4 faults caught, among them the two old lines | r26 |
+| scan shift through every chain | all chains | 8 of 8, 7,799 flops | r26 (own check) |
+| no unknown control output after reset (four-state) | none | none, in the RTL and the synthesized netlist | r26 (own check) |
 
 There is one level, hardened flat, so flat timing is the level's own timing.
 
@@ -79,9 +81,9 @@ netlist and the parasitics, and each has its own timing models and mode constrai
 | timing models, SS and FF | `tkm_ss.lib`, `tkm_ff.lib` (941 ps), `tkm_1200_ss.lib`, `tkm_1200_ff.lib` (833 ps) | `views/` |
 | mode constraints | `tkm_func.sdc`, `tkm_shift.sdc` (941 ps), `tkm_1200_func.sdc`, `tkm_1200_shift.sdc` (833 ps) | `views/` |
 
-The committed views are those of 1.4 (r25). The views of 1.3 (`views/tkm_eco1.lef`, `views/tkm_eco1_*`,
-`views/tkm_1200_eco1_*`) and 1.2 are on their tags. The 1.4 abstract equals 1.3's on size, pins and pin shapes
-(`make check-abstract-1.3`). The 1.4 port arcs were not compared with 1.3's (see Closed and open).
+The committed views are those of 1.5 (r26). The views of 1.4 are on tag v1.4, and those of 1.3 (`views/tkm_eco1.lef`,
+`views/tkm_eco1_*`, `views/tkm_1200_eco1_*`) and 1.2 on theirs. The 1.5 abstract equals 1.3's on size, pins and pin
+shapes (`make check-abstract-1.3`). The port arcs of 1.4 and 1.5 were not compared with 1.3's (see Closed and open).
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
 every sign-off run of either grade. `make views-update` copies a new build into `views/`, and `make views-arcs` compares
@@ -102,7 +104,10 @@ Release 1.2 changes no RTL. Release 1.3 changed the register file by a patch tha
 On main that change is part of `rtl/tkm_regs.sv`, and `tb/` holds the 1.3 bench of the lock. Release 1.4 adds clock
 gates for power: one for each sweep FIFO entry and each group of 16 valid flops in every bank, and one for prune's group
 registers, 97 `tkm_clock_gate` in all, each with the reset in its enable, `test_mode` on its test pin and RTL assertions
-on both (`doc/spec.rst`, Clock gates of 1.4). The locked bench passes unchanged with the same throughput.
+on both (`doc/spec.rst`, Clock gates of 1.4). The locked bench passes unchanged with the same throughput. Release 1.5
+mends two rules of `doc/interface.rst`: a discarding lane keeps discarding through a further ABORT
+(`rtl/tkm_ingress.sv`), and the banks set SATURATED for a sum at or above 2^24 - 1 (`rtl/tkm_bank.sv`). The directed
+bench `tests/tkm_query_tb.sv` covers both.
 
 ## Layout of the repository
 
@@ -111,7 +116,7 @@ on both (`doc/spec.rst`, Clock gates of 1.4). The locked bench passes unchanged 
 | `rtl/` | SystemVerilog, one module per file, top `tkm` (function of release 1.3, clock gates of 1.4) |
 | `tb/` | self-checking testbench `tkm_tb`, simulation models of the SRAM and two kit cells, benches of the own checks |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, planted faults in `faults/` |
+| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, the directed bench of the abort and saturation cases, planted faults in `faults/` |
 | `constraints/` | SDC of the `func` and `shift` modes, with the `core_clk` period from `CORE_PERIOD_PS` |
 | `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, spare cells, placement, SLVT pass, clock tree with the gate balance and the leaf-ordered scan chains, routing, ECO, routed hold step, views, metal-only ECO rehearsal) |
 | `scripts/` | own checks: floorplan, abstract, scan shift (with a mux flop), four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade, spare finder, assignment and coverage, the crossbar mutant proof, the abstract comparison, power by group, cells by cause, hold loss by stage, the clock tree picture |
@@ -133,13 +138,13 @@ Test command (CI runs exactly this):
     make ci
 
 It runs `signoff run signoff/tkm.toml --only lock,design,bench,mutants,coverage`, the lock and design checks of
-`tkm_1200` with a check that `design_1200.json` matches its generator, the result slice's bench, the crossbar mutant
-proof,
+`tkm_1200` with a check that `design_1200.json` matches its generator, the result slice's bench, the directed bench of
+the abort and saturation cases (`make check-query`), the crossbar mutant proof,
 the flow through placement with the floorplan and spare coverage checks, and `signoff run --early` on the placed
 database.
 
     make place          # synthesis, scan swap, floorplan, power grid, placement with the SLVT pass
-    make final          # clock tree, routing, ECO, fill, GDS (FINAL_FROM=hold_eco adds the routed hold step)
+    make final          # clock tree, routing, ECO, routed hold step, fill, GDS (FINAL_FROM=eco leaves the hold step out)
     make views          # hand-off views of both grades in build/views, with the abstract check
     make views-update   # copy the built views into views/
     make signoff        # sign-off of both grades, and every own check
@@ -156,43 +161,45 @@ a database and is redone only when the content of its inputs changes. `NUM_THREA
 
 Closed:
 
-- Release 1.4 at both grades by `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at 6b64e76 on r25's build (see
-  `runs/t02_t05_r25_release_14.rst` for the verdicts). Logic power 20.73 mW at 833 ps and 18.57 mW at 941 ps, 27% below 1.3,
-  and 4,873 cells added after placement against 11,113, with setup, throughput, IR drop, port window and the abstract
-  within their targets.
-- The 1.3 function folded into `rtl/` and `tb/` (a3a540c, the first landing of 1.4): the locked bench equal to r24's
-  patched copy byte for byte, the ECO patches, netlist patch, planner, digest and configurations removed from main.
-- Measurements of r22 (power by group, cells by cause, hold loss from each stage at FF with the sign-off constraints) and a
-  recovery plan from them, each lever judged on a trial (`doc/spec.rst`, Release 1.4).
-- Clock gates on 3,044 free-running flops, held by RTL assertions, each assertion seen to fail on a made fault.
-- Hold repair with HB delay cells and then `BUFx2`, margins of 22 and 15 ps from the measured loss, scan chains ordered
-  on the clock leaves inside the tree stage with first and last flops kept, early gated branches delayed by a buffer,
-  synthesis buffers removed by name only in placement and no buffer removal in later timing repair.
-- Findings H1 to H8, each with its run or test in `doc/design_review.rst`.
-- The crossbar mutant proof follows the bank's new checks (proved for the high mutant, the low one still found different).
+- Release 1.5 at both grades by `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at 052b722 on r26's build and by
+  `signoff run --release` of both at e3af6a9 (verdicts in `runs/r26_release_15.rst`), with every own check passed.
+- A second ABORT while lanes discard leaves them discarding until each accepts its `post_last`, and a score of exactly
+  2^24 - 1 sets SATURATED. `make check-query` covers both and fails on each planted fault that restores the old line.
+- The threshold loop is timed and boxed from the threshold, candidate and entry `SORT_DEPTH-2` registers to the
+  threshold register and prune's four copies, in the placement report and in `make check-targets`: +86.3 ps at 833 ps
+  on r26, extracted, against +155.7 ps to the register alone at placement.
+- Hold at FF is +12.1 ps in both modes and meets the aim of +10 ps. The routed hold step routed its 7 cells clean at
+  the first attempt on r26, so the release is finished from the block after it.
+- The interface's end of a query, first cycle of a reset, access times around each reset, counters after an abort and
+  the integration notes' hold figures state what the design does.
+- Release 1.4 (tag v1.4, run r25): the power and area recovery, clock gates and the hold repair of
+  `runs/t02_t05_r25_release_14.rst`, and findings H1 to H8 in `doc/design_review.rst`.
 
 Open:
 
-- Hold at FF is +2.2 ps in both modes, which meets the limit of 0 but misses the aim of +10 ps. The routed hold step
-  left 18 router violations on r25 in three attempts, also with the nets round them routed again, so 1.4 is finished
-  from the routed ECO block (`FINAL_FROM` eco). The violation retry of the routed ECO route fired on r25 and did not
-  clean the block.
-- The port window at SS is 40.4 ps against the limit of 41.65 ps and the flow's aim of 25 ps (r22: 29.9 ps), set by the
-  west lane registers.
-- The bank clock gates raise the register insertion at SS by about 65 ps (signoff 367.7 ps against 301.7 ps on r22). The
-  top's tree must allow for the latency of the 1.4 views.
-- The metal-only rehearsal (`make eco-rehearsal`) on the 1.4 block was stopped during its route to free the machine for
-  sign-off, so it gave no result. The rehearsal's violation retry is not claimed as tested.
-- The port arcs of 1.4 were not compared with 1.3's (`make views-arcs` not run on r25), and the integration notes still
-  give r22's figures for the views.
+- The bank clock gates raise the register insertion at SS by about 57 ps (signoff 358.4 ps against 301.7 ps on r22). The
+  top's tree must allow for the latency of the views.
+- The metal-only rehearsal (`make eco-rehearsal`) has not run on 1.4 or 1.5, so its violation retry is not claimed as
+  tested.
+- The port arcs of 1.4 and 1.5 were not compared with 1.3's (`make views-arcs` not run), and the integration notes
+  still give r22's arc figures.
+- `runs/signoff.csv` still holds the rows of the removed 1.3 configurations (`tkm_eco1`, `tkm_1200_eco1`).
 - Power recovery by downsizing was tried on a trial and gave no measurable change, so it is not in the flow. The clock
   gates are placed by the placer, some of them away from their flops.
-- `duplicates` finds `flow/scan_reorder.py` repeating the net walks of `flow/scan_stitch.py`, left as it is so that the
-  placement stage's inputs stay those of r25, and the RTL checks standing twice (synthesis and simulation copies).
+- `duplicates` finds `flow/scan_reorder.py` repeating the net walks of `flow/scan_stitch.py`, the RTL checks standing
+  twice (synthesis and simulation copies), and `tests/tkm_query_tb.sv` repeating the port list and instance of the
+  locked benches, which cannot share a file with them.
 - Signoff's mutants still count the 1.0 survivors on the sorter's and the SRAMs' clock gates (reset term, test enable
   stuck at 0, SRAM write gate enable stuck at 1). The new gates' assertions do not cover those older gates.
 - The flow's two-corner sessions take the input budgets from a different reference register than signoff's one-corner
   sessions, covered by fixed margins (`PORT_SETUP_MARGIN` 30 ps, `PORT_HOLD_MARGIN` 15 ps).
+- The locked bench accepts an APB access of five or six `apb_clk` cycles counted from the enable cycle, one cycle
+  looser than the six from the setup cycle that the interface gives. Reading the RTL suggests that an access cut by an
+  APB reset pulse that spans no `apb_clk` edge, after the core acknowledged it, can take eight cycles rather than the
+  seven of the interface. That case has not been simulated.
+- In short probes Verilator 5.046 with `--timing` returned wrong values through an `inout` function argument. The
+  directed bench avoids the pattern. The locked bench uses it, and its figures show no sign of it, but that was not
+  examined further.
 - Not run: gate-level simulation with delays, timing of the block inside a top. Paths that touch the SRAM, and the
   SRAMs' share of the power, rest on its typical-only model and are estimates. The SRAM has no layout in the kit, so
   its cell in the GDS is empty.
