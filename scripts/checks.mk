@@ -30,18 +30,23 @@ check-slice:
 	grep -q "^BENCH PASS" build/checks/slice/slice_tb.log
 
 # WHOLE-BLOCK QUERY CASES
-# A second ABORT while every lane discards, and a score that ends exactly at the saturation bound, one below and one
-# above it. Both tests run even when the first fails. Lines from Verilator itself begin with a dash.
-QUERY_TESTS := second_abort saturate_exact
+# A second ABORT while every lane discards, a score that ends exactly at the saturation bound, one below and one
+# above it, and the access time after APB resets of every kind, at both clock periods. A run is a test name, with
+# :PERIOD_NS for a core clock other than 941 ps. Every run goes on when one fails. Lines from Verilator itself begin
+# with a dash.
+QUERY_RUNS := second_abort saturate_exact apb_pulse apb_pulse:0.833
 
 check-query:
 	mkdir -p build/checks/query
 	verilator --binary --timing --assert -Wno-fatal -j 4 --timescale 1ns/1ps --top-module tkm_query_tb \
 	  --Mdir build/checks/query -o query_tb $(RTL_FILES) tb/models/*.sv tests/tkm_query_tb.sv
 	status=0; \
-	for test in $(QUERY_TESTS); do \
-	  build/checks/query/query_tb +verilator+quiet +test=$$test | tee build/checks/query/$$test.log; \
-	  grep -v "^- " build/checks/query/$$test.log | tail -n 1 | grep -qx "BENCH PASS" || status=1; \
+	for run in $(QUERY_RUNS); do \
+	  args="+test=$${run%%:*}"; \
+	  case $$run in *:*) args="$$args +period_ns=$${run#*:}";; esac; \
+	  log=build/checks/query/$$(echo $$run | tr : _).log; \
+	  build/checks/query/query_tb +verilator+quiet $$args | tee $$log; \
+	  grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS" || status=1; \
 	done; \
 	exit $$status
 

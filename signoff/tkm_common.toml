@@ -6,7 +6,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "tkm_query_tb"
 files = ["tests/tkm_query_tb.sv"]
-plusargs = ["+test=second_abort", "+test=saturate_exact"]
+plusargs = ["+test=second_abort", "+test=saturate_exact", "+test=apb_pulse"]
 
 # PORT LIMITS BEYOND THE LOCKED ONES
 [[timing.port]]
@@ -91,5 +91,17 @@ says = "BENCH FAIL"
 [[fault]]
 name = "bank_saturate_carry"
 patch = "tests/faults/bank_saturate_carry.patch"
+command = "make check-query"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "regs_late_ack_fall"
+patch = "tests/faults/regs_late_ack_fall.patch"
+command = "make check-query"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "regs_ack_sync_late"
+patch = "tests/faults/regs_ack_sync_late.patch"
 command = "make check-query"
 says = "BENCH FAIL"

@@ -1,4 +1,5 @@
-// Directed bench of the whole unit for a second abort while lanes discard and for scores at the saturation bound.
+// Directed bench of the whole unit for a second abort while lanes discard, for scores at the saturation bound and for
+// the access time after an APB reset pulse.
 `timescale 1ns/1ps
 module tkm_query_tb;
 
@@ -265,29 +266,43 @@ module tkm_query_tb;
   end
 
   // APB MASTER
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output logic error);
-    int edges;
+  // Every access takes six cycles, and the first after the APB reset, when it starts in the first cycle after the pin
+  // rises, up to seven.
+  bit apb_fresh = 0;
+
+  // An access whose setup cycle follows the next falling edge, timed from its setup cycle to the cycle with apb_pready,
+  // both counted.
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, output int cycles);
     @(negedge apb_clk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+    @(posedge apb_clk);
+    cycles = 1;
     @(negedge apb_clk);
     apb_penable = 1'b1;
-    edges = 0;
     do begin
       @(posedge apb_clk);
-      edges++;
-      if (edges > 100) fail($sformatf("APB access to %h never completed", address));
+      cycles++;
+      if (cycles > 100) fail($sformatf("APB access to %h never completed", address));
     end while (apb_pready !== 1'b1);
     read_data = apb_prdata;
     error = apb_pslverr;
-    if (edges < 5 || edges > 6) fail($sformatf("APB access to %h took %0d cycles", address, edges));
     @(negedge apb_clk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int cycles;
+    timed_access(write, address, data, read_data, error, cycles);
+    if (apb_fresh ? cycles > 7 : cycles != 6)
+      fail($sformatf("APB access to %h took %0d cycles%s", address, cycles, apb_fresh ? " after the APB reset" : ""));
+    apb_fresh = 0;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -558,6 +573,101 @@ module tkm_query_tb;
     saturation_case("2^24", 8'h07, 32'h0001FFFF, 3, 1, 16777215, 1);
   endtask
 
+  // APB RESET PULSES
+  // An apb_rst_n pulse, or a longer APB reset, cuts an access at one of its cycles, and the next access starts in the
+  // first, second or third cycle after the pin rises, counting from the first apb_clk edge after the rise. The next
+  // access is timed from its setup cycle to the cycle with apb_pready, both counted, and must stay within the interface's
+  // bound: eight, seven and six cycles after a pulse between two edges that cut an access whose request had risen (cut in
+  // cycle 3, 4 or 5), and seven, six and six after any other APB reset. The cut access is a write of LANE_MASK or a read
+  // of STATUS, so LANE_MASK then reads the value written before the case or, after a cut write, that write's value.
+  typedef enum int {PULSE_IDLE, PULSE_CUT, LONG_CUT} apb_reset_kind;
+
+  task automatic apb_reset_case(input apb_reset_kind kind, input int cut_cycle, input int start_cycle,
+                                input realtime offset_ns, input realtime width_ns, input bit cut_write,
+                                input logic [7:0] old_mask, output int cycles);
+    logic [7:0] cut_mask;
+    logic [31:0] data;
+    logic error;
+    int limit;
+    cut_mask = ~old_mask;
+    write_register(LANE_MASK, {24'h0, old_mask});
+    repeat (2) @(posedge apb_clk);
+    // the cut access, cycle 1 being its setup cycle; the reset falls inside cycle cut_cycle
+    if (kind != PULSE_IDLE) begin
+      @(negedge apb_clk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = cut_write;
+      apb_paddr = cut_write ? LANE_MASK : STATUS;
+      apb_pwdata = {24'h0, cut_mask};
+      @(posedge apb_clk);
+      #0.2;
+      apb_penable = 1'b1;
+      if (cut_cycle > 2) begin
+        repeat (cut_cycle - 2) @(posedge apb_clk);
+        #(offset_ns);
+      end else begin
+        #(offset_ns - 0.2);
+      end
+    end else begin
+      @(posedge apb_clk);
+      #(offset_ns);
+    end
+    if (apb_pready !== 1'b0) fail("apb_pready high before the reset that cuts the access");
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(width_ns);
+    apb_rst_n = 1'b1;
+    // the next access
+    repeat (start_cycle) @(posedge apb_clk);
+    timed_access(1'b0, LANE_MASK, '0, data, error, cycles);
+    if (error !== 1'b0) fail($sformatf("read of LANE_MASK after the reset gave pslverr %b", error));
+    if (data !== {24'h0, old_mask} && !(kind != PULSE_IDLE && cut_write && data === {24'h0, cut_mask}))
+      fail($sformatf("LANE_MASK reads %h after the reset, written %h before it%s", data, old_mask,
+                     cut_write && kind != PULSE_IDLE ? $sformatf(" and %h by the cut access", cut_mask) : ""));
+    if (kind == PULSE_CUT && cut_cycle >= 3) limit = start_cycle == 1 ? 8 : start_cycle == 2 ? 7 : 6;
+    else limit = start_cycle == 1 ? 7 : 6;
+    if (cycles > limit)
+      fail($sformatf("access starting in cycle %0d after the reset took %0d cycles, bound %0d (%s, cut in cycle %0d, reset at %0.3f ns for %0.3f ns)",
+                     start_cycle, cycles, limit, kind.name(), cut_cycle, offset_ns, width_ns));
+  endtask
+
+  task automatic test_apb_pulse();
+    realtime offsets [3] = '{0.4, 3.3, 6.7};
+    realtime pulse_widths [2] = '{0.05, 2.5};
+    realtime long_widths [2] = '{10.5, 30.2};
+    int worst [3][6][4];  // kind, cut cycle, start cycle
+    int cycles;
+    int cases = 0;
+    logic [7:0] mask = 8'h5A;
+    foreach (worst[k, c, s]) worst[k][c][s] = 0;
+    for (int kind_index = 0; kind_index < 3; kind_index++) begin
+      apb_reset_kind kind = apb_reset_kind'(kind_index);
+      int first_cut = kind == PULSE_IDLE ? 0 : kind == PULSE_CUT ? 2 : 3;
+      int last_cut = kind == PULSE_IDLE ? 0 : 5;
+      for (int cut_cycle = first_cut; cut_cycle <= last_cut; cut_cycle++)
+        for (int start_cycle = 1; start_cycle <= 3; start_cycle++)
+          foreach (offsets[o])
+            for (int w = 0; w < 2; w++) begin
+              apb_reset_case(kind, cut_cycle, start_cycle, offsets[o], kind == LONG_CUT ? long_widths[w] : pulse_widths[w],
+                             cases % 2 == 1, mask, cycles);
+              if (cycles > worst[kind_index][cut_cycle][start_cycle]) worst[kind_index][cut_cycle][start_cycle] = cycles;
+              mask = mask * 8'd5 + 8'd17;
+              cases++;
+            end
+    end
+    $display("%0d APB reset cases at core_clk %0.3f ns; longest next access in cycles, starting in cycle 1 / 2 / 3:",
+             cases, core_period_ns);
+    $display("  pulse, bus idle: %0d / %0d / %0d", worst[0][0][1], worst[0][0][2], worst[0][0][3]);
+    for (int cut_cycle = 2; cut_cycle <= 5; cut_cycle++)
+      $display("  pulse in cycle %0d of an access: %0d / %0d / %0d", cut_cycle, worst[1][cut_cycle][1],
+               worst[1][cut_cycle][2], worst[1][cut_cycle][3]);
+    for (int cut_cycle = 3; cut_cycle <= 5; cut_cycle++)
+      $display("  reset over edges from cycle %0d of an access: %0d / %0d / %0d", cut_cycle, worst[2][cut_cycle][1],
+               worst[2][cut_cycle][2], worst[2][cut_cycle][3]);
+  endtask
+
   // SEQUENCE
   initial begin
     offer_random = 32'h6C8E9CF5;
@@ -579,6 +689,7 @@ module tkm_query_tb;
     repeat (4) @(posedge apb_clk);
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
+    apb_fresh = 1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (10) @(posedge core_clk);
@@ -586,6 +697,7 @@ module tkm_query_tb;
     case (test_name)
       "second_abort": test_second_abort();
       "saturate_exact": test_saturate_exact();
+      "apb_pulse": test_apb_pulse();
       default: fail({"unknown test ", test_name});
     endcase
 
