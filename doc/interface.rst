@@ -279,8 +279,8 @@ meets the minimum pulse width of the synchronizer's ``DFFASRHQNx1``.
   with it.
 - The core keeps its registers and a running query, which completes. Its result stream is not affected.
 - An access that starts in the first cycle after the pin rises is performed normally, once the core side has seen the old
-  request fall. It takes up to seven ``apb_clk`` cycles, one more than usual, because the front end leaves reset on the
-  third ``apb_clk`` edge after the pin rises.
+  request fall. It takes up to seven ``apb_clk`` cycles, and up to eight when the reset was a pulse between two edges that
+  cut an access whose request had risen. After such a pulse an access that starts in the second cycle takes up to seven.
 
 Release 1.2 part
 ----------------

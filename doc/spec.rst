@@ -216,6 +216,8 @@ ASAP7 scan flop has no asynchronous reset.
   completes normally.
 - The APB side raises a new request only when the synchronized acknowledge is low. Its acknowledge synchronizer has no reset
   for the same reason as the core's request synchronizer.
+- ``make check-query`` times every access of its directed bench against the six cycles of ``interface.rst`` and, in test
+  ``apb_pulse``, the next access after APB resets of every kind against the bounds of its section Resets.
 
 The RTL checks of a domain start after the first reset of that domain, because its reset flop holds a power-up value until
 then. Synthesis reads the checks as they stood at RTL freeze, so that the netlist is unchanged.

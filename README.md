@@ -17,7 +17,7 @@ from each tree driver to its loads by level with the clock gates in cyan, is `ru
 SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4, run r25)
 stays buildable from its tag, as do 1.3, 1.2, 1.1 and 1.0 from v1.3, v1.2, v1.1 and v1.0, and their sign-off stands in
 their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
-below come from r26 at 052b722 unless a row names another run. The before-and-after table against r25 is in
+below come from r26 at 052b722 unless a row names another run or commit. The before-and-after table against r25 is in
 `runs/r26_release_15.rst`.
 
 ## Targets and results of release 1.5, `tkm_1200` (833 ps)
@@ -62,6 +62,7 @@ below come from r26 at 052b722 unless a row names another run. The before-and-af
 | slew, capacitance, fanout, DRC, LVS, routing, grid | clean | clean, 0 DRC (antennas not judged: the kit has no antenna rules) | r26 |
 | equivalence, bench on RTL and netlists, coverage, mutants | signoff's bars | pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | r26 |
 | abort and saturation cases, planted faults | each case passes, each fault is caught | pass (`make check-query`); 4 of 4 faults caught, among them the two old lines | r26 |
+| APB access time, also after APB resets of every kind, both periods | six cycles; after a reset the bounds of `doc/interface.rst` | six; after a reset at most 8 / 7 / 6 cycles for an access starting 1 / 2 / 3 cycles after the pin rises, 144 cases a period (`make check-query`, test `apb_pulse`); both planted faults caught | RTL at 3af0857 (own check) |
 | scan shift through every chain | all chains | 8 of 8, 7,799 flops | r26 (own check) |
 | no unknown control output after reset (four-state) | none | none, in the RTL and the synthesized netlist | r26 (own check) |
 
@@ -116,7 +117,7 @@ bench `tests/tkm_query_tb.sv` covers both.
 | `rtl/` | SystemVerilog, one module per file, top `tkm` (function of release 1.3, clock gates of 1.4) |
 | `tb/` | self-checking testbench `tkm_tb`, simulation models of the SRAM and two kit cells, benches of the own checks |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, the directed bench of the abort and saturation cases, planted faults in `faults/` |
+| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, the directed bench of the abort, saturation and APB reset cases, planted faults in `faults/` |
 | `constraints/` | SDC of the `func` and `shift` modes, with the `core_clk` period from `CORE_PERIOD_PS` |
 | `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, spare cells, placement, SLVT pass, clock tree with the gate balance and the leaf-ordered scan chains, routing, ECO, routed hold step, views, metal-only ECO rehearsal) |
 | `scripts/` | own checks: floorplan, abstract, scan shift (with a mux flop), four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade, spare finder, assignment and coverage, the crossbar mutant proof, the abstract comparison, power by group, cells by cause, hold loss by stage, the clock tree picture |
@@ -139,7 +140,7 @@ Test command (CI runs exactly this):
 
 It runs `signoff run signoff/tkm.toml --only lock,design,bench,mutants,coverage`, the lock and design checks of
 `tkm_1200` with a check that `design_1200.json` matches its generator, the result slice's bench, the directed bench of
-the abort and saturation cases (`make check-query`), the crossbar mutant proof,
+the abort, saturation and APB reset cases (`make check-query`), the crossbar mutant proof,
 the flow through placement with the floorplan and spare coverage checks, and `signoff run --early` on the placed
 database.
 
@@ -170,6 +171,10 @@ Closed:
   on r26, extracted, against +155.7 ps to the register alone at placement.
 - Hold at FF is +12.1 ps in both modes and meets the aim of +10 ps. The routed hold step routed its 7 cells clean at
   the first attempt on r26, so the release is finished from the block after it.
+- After an APB reset pulse between two `apb_clk` edges that cut an access whose request had risen, the next access
+  takes up to eight cycles when it starts in the first cycle after the pin rises and up to seven in the second, as
+  `doc/interface.rst` states. `make check-query` (test `apb_pulse`) times 144 reset cases at each period against
+  those bounds, and every other access of its bench against six cycles.
 - The interface's end of a query, first cycle of a reset, access times around each reset, counters after an abort and
   the integration notes' hold figures state what the design does.
 - Release 1.4 (tag v1.4, run r25): the power and area recovery, clock gates and the hold repair of
@@ -194,9 +199,8 @@ Open:
 - The flow's two-corner sessions take the input budgets from a different reference register than signoff's one-corner
   sessions, covered by fixed margins (`PORT_SETUP_MARGIN` 30 ps, `PORT_HOLD_MARGIN` 15 ps).
 - The locked bench accepts an APB access of five or six `apb_clk` cycles counted from the enable cycle, one cycle
-  looser than the six from the setup cycle that the interface gives. Reading the RTL suggests that an access cut by an
-  APB reset pulse that spans no `apb_clk` edge, after the core acknowledged it, can take eight cycles rather than the
-  seven of the interface. That case has not been simulated.
+  looser than the six from the setup cycle that the interface gives. The directed bench checks six exactly.
+- The APB reset cases run at `SORT_DEPTH` 24 only, with the RTL; the APB front end has no depth parameter.
 - In short probes Verilator 5.046 with `--timing` returned wrong values through an `inout` function argument. The
   directed bench avoids the pattern. The locked bench uses it, and its figures show no sign of it, but that was not
   examined further.
