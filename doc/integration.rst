@@ -12,8 +12,8 @@ REVISION (``interface.rst``), with its own abstract, models and mode constraints
 Release 1.4 (tag ``v1.4``, run r25) is a new layout with the function of 1.3. Release 1.5 (run r26) is a new layout of
 the 1.4 design that meets the abort and saturation rules of ``interface.rst``, with the same outline, pins and pin shapes
 (``make check-abstract-1.3``). ``views/`` holds the views of 1.5. The figures below are r26's where a line names it and
-r22's otherwise: the port arcs of 1.4 and 1.5 have not been tabled. On 1.5 signoff reads a register insertion of
-358.4 ps and a skew of 49.8 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree.
+r22's otherwise. On 1.5 signoff reads a register insertion of 358.4 ps and a skew of 49.8 ps at SS (r22: 301.7 and
+90.5 ps), since the bank clock gates deepen the tree.
 
 Views
 -----
@@ -173,11 +173,14 @@ cycle outside.
      - 4.0 ns
      - 4.0 ns
 
-The models against the block's own timing of the same ports (``make views-arcs`` on run r22, whose views are the committed
-ones). Times are in ps from the clock edge at ``core_clk``, outputs at the SDC's 4 fF load. The block's columns are
-OpenSTA on the routed database with the view's SPEF, one corner a session: with the view SDC as it is, without its driving
-cells, and without driving cells and derates. The arcs count from the clock edge, so the models of both grades are equal,
-and so are the block's columns with either grade's SDC, to 0.1 ps.
+The models against the block's own timing of the same ports (``make views-arcs`` on run r26, whose views are the committed
+ones), with the models of r22 beside them. The 1.3 models give every entry as r22's to 0.1 ps, since 1.3's patch lies on
+no path of these ports (run r24). Times are in ps from the clock edge at ``core_clk``, outputs at the SDC's 4 fF load.
+The block's columns are OpenSTA on the routed database with the view's SPEF, one corner a session: with the view SDC as
+it is, without its driving cells, and without driving cells and derates. The arcs count from the clock edge, so the
+models of both grades are equal, and so are the block's columns with either grade's SDC, to 0.1 ps. Against r22 the
+setup arcs are 10 to 39 ps more negative and the hold and clock-to-output arcs 5 to 65 ps longer, as the register
+insertion is deeper: the top gains on input setup and gives up as much on input hold and on the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -186,139 +189,139 @@ and so are the block's columns with either grade's SDC, to 0.1 ps.
    * - corner
      - port
      - arc
-     - model, 941 ps
-     - model, 833 ps
+     - model, both grades
+     - model of r22
      - block
      - block, no drivers
      - block, no drivers or derates
    * - SS
      - ``post_data[0]``
      - setup
+     - -93.1
      - -54.6
-     - -54.6
-     - -54.3
-     - -30.2
-     - -54.6
+     - -85.3
+     - -63.7
+     - -93.1
    * - SS
      - ``post_data[0]``
      - hold
+     - 188.3
      - 123.3
-     - 123.3
-     - 174.1
-     - 145.6
-     - 123.3
+     - 239.6
+     - 214.4
+     - 188.3
    * - SS
      - ``res_ready``
      - setup
+     - -86.5
      - -58.7
-     - -58.7
-     - -59.9
-     - -34.9
-     - -58.7
+     - -81.0
+     - -60.1
+     - -86.5
    * - SS
      - ``res_ready``
      - hold
+     - 190.6
      - 150.8
-     - 150.8
-     - 199.6
-     - 170.0
-     - 150.7
+     - 241.6
+     - 216.3
+     - 190.6
    * - SS
      - ``res_data[0]``
      - clock-to-output max
+     - 470.9
      - 413.9
-     - 413.9
-     - 461.7
-     - 428.6
-     - 408.2
+     - 517.6
+     - 488.6
+     - 465.3
    * - SS
      - ``res_data[0]``
      - clock-to-output min
+     - 470.5
      - 413.5
-     - 413.5
-     - 401.3
-     - 371.9
-     - 391.5
+     - 452.9
+     - 427.5
+     - 450.0
    * - SS
      - ``post_ready[0]``
      - clock-to-output max
+     - 614.2
      - 582.9
-     - 582.9
-     - 639.0
-     - 606.0
-     - 577.1
+     - 667.8
+     - 638.7
+     - 608.3
    * - SS
      - ``post_ready[0]``
      - clock-to-output min
+     - 614.0
      - 577.8
-     - 577.8
-     - 437.2
-     - 407.8
-     - 429.3
+     - 500.1
+     - 474.6
+     - 499.6
    * - FF
      - ``post_data[0]``
      - setup
+     - -85.8
      - -63.5
-     - -63.5
-     - -57.2
-     - -49.2
-     - -63.5
+     - -76.7
+     - -69.0
+     - -85.8
    * - FF
      - ``post_data[0]``
      - hold
+     - 124.3
      - 97.6
-     - 97.6
-     - 121.3
-     - 111.5
-     - 97.6
+     - 149.3
+     - 140.0
+     - 124.3
    * - FF
      - ``res_ready``
      - setup
+     - -55.7
      - -45.4
-     - -45.4
-     - -41.0
-     - -32.1
-     - -45.4
+     - -47.4
+     - -39.8
+     - -55.7
    * - FF
      - ``res_ready``
      - hold
+     - 126.0
      - 100.2
-     - 100.2
-     - 123.8
-     - 113.5
-     - 100.3
+     - 149.2
+     - 140.0
+     - 126.0
    * - FF
      - ``res_data[0]``
      - clock-to-output max
+     - 273.3
      - 245.1
-     - 245.1
-     - 266.4
-     - 254.4
-     - 242.2
+     - 295.1
+     - 284.0
+     - 270.4
    * - FF
      - ``res_data[0]``
      - clock-to-output min
+     - 273.0
      - 244.9
-     - 244.9
-     - 233.1
-     - 222.3
-     - 234.0
+     - 259.4
+     - 249.6
+     - 262.7
    * - FF
      - ``post_ready[0]``
      - clock-to-output max
+     - 376.1
      - 369.8
-     - 369.8
-     - 397.3
-     - 385.2
-     - 366.9
+     - 403.0
+     - 391.9
+     - 373.2
    * - FF
      - ``post_ready[0]``
      - clock-to-output min
+     - 367.1
      - 361.8
-     - 361.8
-     - 256.4
-     - 245.7
-     - 258.6
+     - 289.2
+     - 279.4
+     - 294.1
 
 Spare cells and ECOs
 --------------------

@@ -84,7 +84,8 @@ netlist and the parasitics, and each has its own timing models and mode constrai
 
 The committed views are those of 1.5 (r26). The views of 1.4 are on tag v1.4, and those of 1.3 (`views/tkm_eco1.lef`,
 `views/tkm_eco1_*`, `views/tkm_1200_eco1_*`) and 1.2 on theirs. The 1.5 abstract equals 1.3's on size, pins and pin
-shapes (`make check-abstract-1.3`). The port arcs of 1.4 and 1.5 were not compared with 1.3's (see Closed and open).
+shapes (`make check-abstract-1.3`). Its port arcs stand beside r22's, which 1.3 kept, in `doc/integration.rst`
+(`make views-arcs` on r26).
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
 every sign-off run of either grade. `make views-update` copies a new build into `views/`, and `make views-arcs` compares
@@ -175,6 +176,9 @@ Closed:
   takes up to eight cycles when it starts in the first cycle after the pin rises and up to seven in the second, as
   `doc/interface.rst` states. `make check-query` (test `apb_pulse`) times 144 reset cases at each period against
   those bounds, and every other access of its bench against six cycles.
+- The port arcs of 1.5 (`make views-arcs` on r26's build at 14c902a, both grades equal) stand beside r22's in
+  `doc/integration.rst`. The setup arcs are 10 to 39 ps more negative and the hold and clock-to-output arcs 5 to 65 ps
+  longer than r22's, as the register insertion is deeper.
 - The interface's end of a query, first cycle of a reset, access times around each reset, counters after an abort and
   the integration notes' hold figures state what the design does.
 - Release 1.4 (tag v1.4, run r25): the power and area recovery, clock gates and the hold repair of
@@ -186,8 +190,6 @@ Open:
   top's tree must allow for the latency of the views.
 - The metal-only rehearsal (`make eco-rehearsal`) has not run on 1.4 or 1.5, so its violation retry is not claimed as
   tested.
-- The port arcs of 1.4 and 1.5 were not compared with 1.3's (`make views-arcs` not run), and the integration notes
-  still give r22's arc figures.
 - `runs/signoff.csv` still holds the rows of the removed 1.3 configurations (`tkm_eco1`, `tkm_1200_eco1`).
 - Power recovery by downsizing was tried on a trial and gave no measurable change, so it is not in the flow. The clock
   gates are placed by the placer, some of them away from their flops.
