@@ -37,41 +37,3 @@ tkm_1200,sustained_postings_per_cycle,4.85922
 tkm_1200,synth_cells,58950
 tkm_1200,timed_endpoints,32660
 tkm_1200,wire_length_um,352058
-tkm_1200_eco1,bench_cycles,7956
-tkm_1200_eco1,bench_peak_full_cycles,384
-tkm_1200_eco1,bench_peak_run_cycles,131
-tkm_1200_eco1,bench_sustained_cycles,6734
-tkm_1200_eco1,bench_sustained_postings,32722
-tkm_1200_eco1,cell_area_um2,8814.85
-tkm_1200_eco1,core_area_um2,20306.6
-tkm_1200_eco1,die_area_um2,21581.2
-tkm_1200_eco1,excepted_endpoints,698
-tkm_1200_eco1,exceptions,16
-tkm_1200_eco1,hold_slack_ns,0.011404
-tkm_1200_eco1,max_delays_ns,0.833
-tkm_1200_eco1,period_ns,0.833
-tkm_1200_eco1,power_mw,75.8239
-tkm_1200_eco1,setup_slack_ns,0.010482
-tkm_1200_eco1,sustained_postings_per_cycle,4.85922
-tkm_1200_eco1,synth_cells,60124
-tkm_1200_eco1,timed_endpoints,32464
-tkm_1200_eco1,wire_length_um,352122
-tkm_eco1,bench_cycles,7724
-tkm_eco1,bench_peak_full_cycles,384
-tkm_eco1,bench_peak_run_cycles,131
-tkm_eco1,bench_sustained_cycles,6734
-tkm_eco1,bench_sustained_postings,32722
-tkm_eco1,cell_area_um2,8814.85
-tkm_eco1,core_area_um2,20306.6
-tkm_eco1,die_area_um2,21581.2
-tkm_eco1,excepted_endpoints,698
-tkm_eco1,exceptions,16
-tkm_eco1,hold_slack_ns,0.011404
-tkm_eco1,max_delays_ns,0.941
-tkm_eco1,period_ns,0.941
-tkm_eco1,power_mw,70.09
-tkm_eco1,setup_slack_ns,0.118482
-tkm_eco1,sustained_postings_per_cycle,4.85922
-tkm_eco1,synth_cells,60124
-tkm_eco1,timed_endpoints,32464
-tkm_eco1,wire_length_um,352122

@@ -190,14 +190,16 @@ Open:
   top's tree must allow for the latency of the views.
 - The metal-only rehearsal (`make eco-rehearsal`) has not run on 1.4 or 1.5, so its violation retry is not claimed as
   tested.
-- `runs/signoff.csv` still holds the rows of the removed 1.3 configurations (`tkm_eco1`, `tkm_1200_eco1`).
 - Power recovery by downsizing was tried on a trial and gave no measurable change, so it is not in the flow. The clock
   gates are placed by the placer, some of them away from their flops.
 - `duplicates` finds `flow/scan_reorder.py` repeating the net walks of `flow/scan_stitch.py`, the RTL checks standing
   twice (synthesis and simulation copies), and `tests/tkm_query_tb.sv` repeating the port list and instance of the
   locked benches, which cannot share a file with them.
-- Signoff's mutants still count the 1.0 survivors on the sorter's and the SRAMs' clock gates (reset term, test enable
-  stuck at 0, SRAM write gate enable stuck at 1). The new gates' assertions do not cover those older gates.
+- Signoff's mutants still count three survivors on the clock gates of 1.0, and by reading of the RTL none of them can
+  change a port, so no bench can catch them: the sorter's array gate closed in reset (mutant 2) leaves entries that the
+  next START clears before any is read; the same gate's test pin stuck at 0 (10) shows only with `test_mode` high, which
+  no bench run drives; an SRAM write gate that is always open (109) clocks the write port in cycles whose write enable is low.
+  Signoff's proof did not replace them on this design (r26 draw), and its mutant runs leave the RTL assertions out.
 - The flow's two-corner sessions take the input budgets from a different reference register than signoff's one-corner
   sessions, covered by fixed margins (`PORT_SETUP_MARGIN` 30 ps, `PORT_HOLD_MARGIN` 15 ps).
 - The locked bench accepts an APB access of five or six `apb_clk` cycles counted from the enable cycle, one cycle
