@@ -195,11 +195,11 @@ Open:
 - `duplicates` finds `flow/scan_reorder.py` repeating the net walks of `flow/scan_stitch.py`, the RTL checks standing
   twice (synthesis and simulation copies), and `tests/tkm_query_tb.sv` repeating the port list and instance of the
   locked benches, which cannot share a file with them.
-- Signoff's mutants still count three survivors on the clock gates of 1.0, and by reading of the RTL none of them can
-  change a port, so no bench can catch them: the sorter's array gate closed in reset (mutant 2) leaves entries that the
-  next START clears before any is read; the same gate's test pin stuck at 0 (10) shows only with `test_mode` high, which
-  no bench run drives; an SRAM write gate that is always open (109) clocks the write port in cycles whose write enable is low.
-  Signoff's proof did not replace them on this design (r26 draw), and its mutant runs leave the RTL assertions out.
+- Signoff's mutants still count three survivors on the clock gates of 1.0. By reading of the RTL none of them changes a
+  port while `test_mode` is low, which every bench run holds: the sorter's array gate closed in reset (mutant 2) leaves
+  entries that the next START clears before any is read; the same gate's test pin stuck at 0 (10) shows only with
+  `test_mode` high; an SRAM write gate that is always open (109) clocks the write port in cycles whose write enable is
+  low. Signoff's proof did not replace them on this design (r26 draw), and its mutant runs leave the RTL assertions out.
 - The flow's two-corner sessions take the input budgets from a different reference register than signoff's one-corner
   sessions, covered by fixed margins (`PORT_SETUP_MARGIN` 30 ps, `PORT_HOLD_MARGIN` 15 ps).
 - The locked bench accepts an APB access of five or six `apb_clk` cycles counted from the enable cycle, one cycle
