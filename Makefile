@@ -34,7 +34,7 @@ ci-grade:
 ci-early: build/tkm/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/tkm/place.odb --out build/ci/early
 
-ci: ci-function ci-grade check-slice check-query check-xbar-mutant ci-flow ci-early
+ci: ci-function ci-grade check-slice check-query check-bench-random check-xbar-mutant ci-flow ci-early
 
 # SIGN-OFF
 # Both grades are judged side by side, each run with SIGNOFF_JOBS jobs.

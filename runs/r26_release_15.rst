@@ -199,6 +199,38 @@ The two mends cost 83 synthesized cells. Logic power rose by 0.15 mW at 833 ps, 
 Not run
 -------
 
-- The metal-only rehearsal (``make eco-rehearsal``) and ``make views-arcs`` were not run on r26.
+- The metal-only rehearsal (``make eco-rehearsal``) and ``make views-arcs`` were not run on r26 before the release.
+  Both ran later on the same build (see below).
 - Gate-level simulation with delays and timing of the block inside a top were not run. Figures that involve the SRAMs
   rest on its typical-only model and are estimates.
+
+Runs on the r26 build after the release
+---------------------------------------
+
+``make views-arcs`` and ``make eco-rehearsal NUM_THREADS=4`` ran side by side on the release build at 14c902a. The arc
+table went into ``doc/integration.rst``. Both grades give the same figures to 0.1 ps, and the models equal the block
+without driving cells or derates on the setup and hold arcs, as on r22::
+
+    | ss | post_data[0] | setup | -93.1 | -85.3 | -63.7 | -93.1 | -29.4 |
+    | ss | post_data[0] | hold | 188.3 | 239.6 | 214.4 | 188.3 | -26.1 |
+    | ss | post_ready[0] | clock-to-output max | 614.2 | 667.8 | 638.7 | 608.3 | -24.5 |
+    | ff | post_ready[0] | clock-to-output min | 367.1 | 289.2 | 279.4 | 294.1 | +87.7 |
+
+Against r22 the setup arcs are 10 to 39 ps more negative and the hold and clock-to-output arcs 5 to 65 ps longer, as the
+register insertion is deeper.
+
+The rehearsal rewired one spare buffer on a copy of the final block and routed it at the first attempt::
+
+    ECO: chosen spare spare_8_3_buf0 at 126.549 53.055 um, buffer place4955 (BUFx3_ASAP7_75t_L), 0.27 um apart
+    ECO: loads moved 11 of 22: u_sorter._24133_/B u_sorter._24146_/B ...
+    ECO: route attempts 1, router violations 0, antenna nets 0
+    ECO: cells moved 0, cells added 0
+    ECO: setup WNS 11.2 -> 11.2 ps, TNS 0.0 -> 0.0 ps at ss
+    ECO: hold WNS 11.1 -> 11.1 ps, TNS 0.0 -> 0.0 ps at ff
+    ECO: worst setup through the buffer 66.5 -> 89.9 ps, through the spare 86.3 ps at ss
+
+The detailed router needed four iterations (6, 1, 1 and 0 violations) inside that one attempt, so the script's retry did
+not fire. The rehearsal's sign-off run (``signoff/tkm_1200_rehearsal.toml``, groups logic, timing, layout and decks)
+passed all 22 checks, antenna not applicable, with setup +11.2 ps and hold +12.1 ps, and ended SIGNOFF PARTIAL as the
+other groups were left out. The ECO block is not released.
+

@@ -5,7 +5,7 @@ CHECK_DATABASE ?= build/tkm/final.odb
 CHECK_FLOORPLAN ?= build/tkm/floorplan.odb
 CHECK_SYNTH ?= build/tkm/synth.v
 
-.PHONY: checks check-scan check-x check-targets check-slice check-query check-xbar-mutant
+.PHONY: checks check-scan check-x check-targets check-slice check-query check-bench-random check-xbar-mutant
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan: final
@@ -50,6 +50,24 @@ check-query:
 	done; \
 	exit $$status
 
+# RANDOM STATES OF THE LOCKED BENCH
+# The locked bench draws its gaps through a function with an inout argument. A probe bound into it fails on any change
+# of either state that is not a step of the generator, and when a state never moves. The bench's case arrays make one
+# very large function, which takes minutes to compile with optimization, so it is compiled without.
+PROBE_RUNS := workload backpressure
+
+check-bench-random:
+	mkdir -p build/checks/random
+	verilator --binary --timing --assert -Wno-fatal -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps \
+	  --top-module tkm_tb --Mdir build/checks/random -o bench $(RTL_FILES) tb/models/*.sv tb/tkm_tb.sv tests/tkm_random_probe.sv
+	status=0; \
+	for test in $(PROBE_RUNS); do \
+	  build/checks/random/bench +verilator+quiet +test=$$test | tee build/checks/random/$$test.log; \
+	  grep -q "^BENCH PASS" build/checks/random/$$test.log || status=1; \
+	  test $$(grep -c "^PROBE PASS" build/checks/random/$$test.log) -eq 2 || status=1; \
+	done; \
+	exit $$status
+
 # CROSSBAR REQUEST REGISTER MUTANT
 # Loading bank 4's request registers in every cycle must prove equal at the crossbar and bank 4, and never loading
 # them must be found different.
@@ -57,7 +75,7 @@ check-xbar-mutant:
 	python3 scripts/prove_xbar_mutant.py --work build/checks/xbar_mutant/high
 	python3 scripts/prove_xbar_mutant.py --mutant low --work build/checks/xbar_mutant/low; test $$? -eq 1
 
-checks: check-scan check-x check-targets check-slice check-query check-xbar-mutant check-abstract-1.3
+checks: check-scan check-x check-targets check-slice check-query check-bench-random check-xbar-mutant check-abstract-1.3
 
 # MEASUREMENTS
 # Power by group from a sign-off run's own tables, the cells of each stage by cause, and the hold that each stage

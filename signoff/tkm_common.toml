@@ -105,3 +105,9 @@ name = "regs_ack_sync_late"
 patch = "tests/faults/regs_ack_sync_late.patch"
 command = "make check-query"
 says = "BENCH FAIL"
+
+[[fault]]
+name = "bench_random_input_only"
+patch = "tests/faults/bench_random_input_only.patch"
+command = "make check-bench-random"
+says = "PROBE FAIL"

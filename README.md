@@ -118,7 +118,7 @@ bench `tests/tkm_query_tb.sv` covers both.
 | `rtl/` | SystemVerilog, one module per file, top `tkm` (function of release 1.3, clock gates of 1.4) |
 | `tb/` | self-checking testbench `tkm_tb`, simulation models of the SRAM and two kit cells, benches of the own checks |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, the directed bench of the abort, saturation and APB reset cases, planted faults in `faults/` |
+| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, the directed bench of the abort, saturation and APB reset cases, the probe of the locked bench's random states, planted faults in `faults/` |
 | `constraints/` | SDC of the `func` and `shift` modes, with the `core_clk` period from `CORE_PERIOD_PS` |
 | `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, spare cells, placement, SLVT pass, clock tree with the gate balance and the leaf-ordered scan chains, routing, ECO, routed hold step, views, metal-only ECO rehearsal) |
 | `scripts/` | own checks: floorplan, abstract, scan shift (with a mux flop), four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade, spare finder, assignment and coverage, the crossbar mutant proof, the abstract comparison, power by group, cells by cause, hold loss by stage, the clock tree picture |
@@ -141,7 +141,8 @@ Test command (CI runs exactly this):
 
 It runs `signoff run signoff/tkm.toml --only lock,design,bench,mutants,coverage`, the lock and design checks of
 `tkm_1200` with a check that `design_1200.json` matches its generator, the result slice's bench, the directed bench of
-the abort, saturation and APB reset cases (`make check-query`), the crossbar mutant proof,
+the abort, saturation and APB reset cases (`make check-query`), the probe of the locked bench's random states
+(`make check-bench-random`), the crossbar mutant proof,
 the flow through placement with the floorplan and spare coverage checks, and `signoff run --early` on the placed
 database.
 
@@ -176,6 +177,15 @@ Closed:
   takes up to eight cycles when it starts in the first cycle after the pin rises and up to seven in the second, as
   `doc/interface.rst` states. `make check-query` (test `apb_pulse`) times 144 reset cases at each period against
   those bounds, and every other access of its bench against six cycles.
+- The locked bench draws its gaps through a function with an `inout` argument, a pattern in which short probes of
+  Verilator 5.046 had returned wrong values. `make check-bench-random` binds a probe into it that follows both random
+  states: in the workload run the lane state moves 32,722 generator steps, as many as the postings sent, and the result
+  state 7,796, with no change that is not a generator step. A copy of the bench whose state is passed in only fails it.
+- The metal-only rehearsal (`make eco-rehearsal NUM_THREADS=4` on r26's final block at 14c902a): spare
+  `spare_8_3_buf0` takes 11 of the 22 loads of a `BUFx3`, 4 nets rerouted with 0 router violations at the first
+  attempt, no cell moved or added, and the flow's worst slacks unchanged (setup +11.2 ps at SS, hold +11.1 ps at FF).
+  Its sign-off run passed all 22 checks of the groups logic, timing, layout and decks, with setup +11.2 ps and hold
+  +12.1 ps (SIGNOFF PARTIAL, since the other groups are left out).
 - The port arcs of 1.5 (`make views-arcs` on r26's build at 14c902a, both grades equal) stand beside r22's in
   `doc/integration.rst`. The setup arcs are 10 to 39 ps more negative and the hold and clock-to-output arcs 5 to 65 ps
   longer than r22's, as the register insertion is deeper.
@@ -188,13 +198,13 @@ Open:
 
 - The bank clock gates raise the register insertion at SS by about 57 ps (signoff 358.4 ps against 301.7 ps on r22). The
   top's tree must allow for the latency of the views.
-- The metal-only rehearsal (`make eco-rehearsal`) has not run on 1.4 or 1.5, so its violation retry is not claimed as
-  tested.
+- The metal-only rehearsal's violation retry has not fired on a real run. On r26 it routed at the first attempt.
 - Power recovery by downsizing was tried on a trial and gave no measurable change, so it is not in the flow. The clock
   gates are placed by the placer, some of them away from their flops.
 - `duplicates` finds `flow/scan_reorder.py` repeating the net walks of `flow/scan_stitch.py`, the RTL checks standing
   twice (synthesis and simulation copies), and `tests/tkm_query_tb.sv` repeating the port list and instance of the
-  locked benches, which cannot share a file with them.
+  locked benches, which cannot share a file with them. `tests/tkm_random_probe.sv` repeats the locked bench's seven-line
+  generator, which it must compute on its own.
 - Signoff's mutants still count three survivors on the clock gates of 1.0. By reading of the RTL none of them changes a
   port while `test_mode` is low, which every bench run holds: the sorter's array gate closed in reset (mutant 2) leaves
   entries that the next START clears before any is read; the same gate's test pin stuck at 0 (10) shows only with
@@ -205,9 +215,6 @@ Open:
 - The locked bench accepts an APB access of five or six `apb_clk` cycles counted from the enable cycle, one cycle
   looser than the six from the setup cycle that the interface gives. The directed bench checks six exactly.
 - The APB reset cases run at `SORT_DEPTH` 24 only, with the RTL; the APB front end has no depth parameter.
-- In short probes Verilator 5.046 with `--timing` returned wrong values through an `inout` function argument. The
-  directed bench avoids the pattern. The locked bench uses it, and its figures show no sign of it, but that was not
-  examined further.
 - Not run: gate-level simulation with delays, timing of the block inside a top. Paths that touch the SRAM, and the
   SRAMs' share of the power, rest on its typical-only model and are estimates. The SRAM has no layout in the kit, so
   its cell in the GDS is empty.
