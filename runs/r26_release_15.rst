@@ -234,3 +234,8 @@ not fire. The rehearsal's sign-off run (``signoff/tkm_1200_rehearsal.toml``, gro
 passed all 22 checks, antenna not applicable, with setup +11.2 ps and hold +12.1 ps, and ended SIGNOFF PARTIAL as the
 other groups were left out. The ECO block is not released.
 
+``make signoff NUM_THREADS=8 SIGNOFF_JOBS=6`` then ran at ebe0a2a on the same build, after the directed bench gained the
+APB reset cases and the locked bench its random-state probe. It rebuilt the views from the unchanged final block and
+gave SIGNOFF PASS for ``tkm`` and ``tkm_1200`` (31 checks each, the record check among them), with 7 of 7 planted faults
+caught and mutants at 28 of 30 and 19 of 20 as before. Every own check passed, ``make check-abstract-1.3`` included.
+

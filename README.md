@@ -12,9 +12,10 @@ The routed layout of release 1.5 (run r26). The unit picture is `runs/r26_units.
 from each tree driver to its loads by level with the clock gates in cyan, is `runs/r26_clock_tree.png`.
 
 **Status: Release 1.5 (run r26) is signed off at both grades by `make signoff --record` at 052b722 and by
-`signoff run --release` of both at e3af6a9 on the same build (SIGNOFF PASS, 31 checks each). It is a new layout of the
-1.4 design in which a second ABORT while lanes discard leaves them discarding and a score of exactly 2^24 - 1 sets
-SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4, run r25)
+`signoff run --release` of both at e3af6a9 on the same build (SIGNOFF PASS, 31 checks each), and again by `make
+signoff` at ebe0a2a on that build, with the new bench cases and faults (SIGNOFF PASS, 31 checks each). It is a new
+layout of the 1.4 design in which a second ABORT while lanes discard leaves them discarding and a score of exactly
+2^24 - 1 sets SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4, run r25)
 stays buildable from its tag, as do 1.3, 1.2, 1.1 and 1.0 from v1.3, v1.2, v1.1 and v1.0, and their sign-off stands in
 their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
 below come from r26 at 052b722 unless a row names another run or commit. The before-and-after table against r25 is in
@@ -61,7 +62,7 @@ below come from r26 at 052b722 unless a row names another run or commit. The bef
 | SLVT share | <= 32% | 1.9% | r26 (own check) |
 | slew, capacitance, fanout, DRC, LVS, routing, grid | clean | clean, 0 DRC (antennas not judged: the kit has no antenna rules) | r26 |
 | equivalence, bench on RTL and netlists, coverage, mutants | signoff's bars | pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | r26 |
-| abort and saturation cases, planted faults | each case passes, each fault is caught | pass (`make check-query`); 4 of 4 faults caught, among them the two old lines | r26 |
+| abort and saturation cases, planted faults | each case passes, each fault is caught | pass (`make check-query`); 7 of 7 faults caught, among them the two old lines | r26 at ebe0a2a |
 | APB access time, also after APB resets of every kind, both periods | six cycles; after a reset the bounds of `doc/interface.rst` | six; after a reset at most 8 / 7 / 6 cycles for an access starting 1 / 2 / 3 cycles after the pin rises, 144 cases a period (`make check-query`, test `apb_pulse`); both planted faults caught | RTL at 3af0857 (own check) |
 | scan shift through every chain | all chains | 8 of 8, 7,799 flops | r26 (own check) |
 | no unknown control output after reset (four-state) | none | none, in the RTL and the synthesized netlist | r26 (own check) |
@@ -165,7 +166,9 @@ a database and is redone only when the content of its inputs changes. `NUM_THREA
 Closed:
 
 - Release 1.5 at both grades by `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at 052b722 on r26's build and by
-  `signoff run --release` of both at e3af6a9 (verdicts in `runs/r26_release_15.rst`), with every own check passed.
+  `signoff run --release` of both at e3af6a9 (verdicts in `runs/r26_release_15.rst`), with every own check passed, and
+  again by `make signoff NUM_THREADS=8` at ebe0a2a on the same build, 7 of 7 planted faults caught and every own check
+  passed.
 - A second ABORT while lanes discard leaves them discarding until each accepts its `post_last`, and a score of exactly
   2^24 - 1 sets SATURATED. `make check-query` covers both and fails on each planted fault that restores the old line.
 - The threshold loop is timed and boxed from the threshold, candidate and entry `SORT_DEPTH-2` registers to the
