@@ -8,7 +8,8 @@ checkout into ``build/views/``. The abstract, the models and the SDCs are also c
 run of either grade compares the built copies with them.
 
 Release 1.3 (tag ``v1.3``) is the 1.2 base layers with a metal-only ECO that added the ERROR bit, CLEAR_ERROR and
-REVISION (``interface.rst``), with its own abstract, models and mode constraints (``views/tkm_eco1*`` on that tag).
+REVISION (``interface.rst``), with its own abstract, models and mode constraints (``views/tkm_eco1*`` at its commit 48167b8; the
+abstract is also kept as ``tests/cases/tkm_1.3.lef``).
 Release 1.4 (tag ``v1.4``, run r25) is a new layout with the function of 1.3. Release 1.5 (run r26) is a new layout of
 the 1.4 design that meets the abort and saturation rules of ``interface.rst``, with the same outline, pins and pin shapes
 (``make check-abstract-1.3``). ``views/`` holds the views of 1.5. The figures below are r26's where a line names it and

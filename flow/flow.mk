@@ -383,13 +383,11 @@ views-arcs:
 	  --work $(FLOW_BUILD)/views/arcs_$(grade) &&) true
 
 # ABSTRACT AGAINST RELEASE 1.3
-# The 1.3 abstract is taken from its tag, so that the comparison needs no copy of it on main.
-ABSTRACT_REFERENCE_TAG ?= v1.3
+# The reference is the 1.3 abstract as committed in tests/cases, so that the check needs nothing but the checkout.
+ABSTRACT_REFERENCE := tests/cases/tkm_1.3.lef
 
 check-abstract-1.3:
-	@mkdir -p $(FLOW_BUILD)/views
-	git show $(ABSTRACT_REFERENCE_TAG):views/tkm_eco1.lef > $(FLOW_BUILD)/views/tkm_1.3.lef
-	python3 scripts/compare_abstract.py $(VIEW_DIR)/tkm.lef $(FLOW_BUILD)/views/tkm_1.3.lef
+	python3 scripts/compare_abstract.py $(VIEW_DIR)/tkm.lef $(ABSTRACT_REFERENCE)
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_OUT)/place.odb

@@ -15,9 +15,9 @@ from each tree driver to its loads by level with the clock gates in cyan, is `ru
 `signoff run --release` of both at e3af6a9 on the same build (SIGNOFF PASS, 31 checks each), and again by `make
 signoff` at ebe0a2a on that build, with the new bench cases and faults (SIGNOFF PASS, 31 checks each). It is a new
 layout of the 1.4 design in which a second ABORT while lanes discard leaves them discarding and a score of exactly
-2^24 - 1 sets SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4, run r25)
-stays buildable from its tag, as do 1.3, 1.2, 1.1 and 1.0 from v1.3, v1.2, v1.1 and v1.0, and their sign-off stands in
-their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
+2^24 - 1 sets SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4 at
+36abc20, run r25) stays buildable from that commit, as do 1.3, 1.2, 1.1 and 1.0 from 48167b8, d4764b5, 7ad5842 and
+8ac13df (tags v1.3, v1.2, v1.1 and v1.0), and their sign-off stands in their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
 below come from r26 at 052b722 unless a row names another run or commit. The before-and-after table against r25 is in
 `runs/r26_release_15.rst`.
 
@@ -85,7 +85,7 @@ netlist and the parasitics, and each has its own timing models and mode constrai
 
 The committed views are those of 1.5 (r26). The views of 1.4 are on tag v1.4, and those of 1.3 (`views/tkm_eco1.lef`,
 `views/tkm_eco1_*`, `views/tkm_1200_eco1_*`) and 1.2 on theirs. The 1.5 abstract equals 1.3's on size, pins and pin
-shapes (`make check-abstract-1.3`). Its port arcs stand beside r22's, which 1.3 kept, in `doc/integration.rst`
+shapes (`make check-abstract-1.3`, against the copy of 1.3's abstract in `tests/cases/tkm_1.3.lef`). Its port arcs stand beside r22's, which 1.3 kept, in `doc/integration.rst`
 (`make views-arcs` on r26).
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
@@ -119,7 +119,7 @@ bench `tests/tkm_query_tb.sv` covers both.
 | `rtl/` | SystemVerilog, one module per file, top `tkm` (function of release 1.3, clock gates of 1.4) |
 | `tb/` | self-checking testbench `tkm_tb`, simulation models of the SRAM and two kit cells, benches of the own checks |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated stimulus and expected results in `cases/`, the result slice's own bench, the directed bench of the abort, saturation and APB reset cases, the probe of the locked bench's random states, planted faults in `faults/` |
+| `tests/` | generated stimulus and expected results in `cases/` (with the abstract of a planted fault and 1.3's abstract, the reference of `make check-abstract-1.3`), the result slice's own bench, the directed bench of the abort, saturation and APB reset cases, the probe of the locked bench's random states, planted faults in `faults/` |
 | `constraints/` | SDC of the `func` and `shift` modes, with the `core_clk` period from `CORE_PERIOD_PS` |
 | `flow/` | OpenROAD Tcl stages and OpenDB Python (floorplan, pins, scan, power grid, spare cells, placement, SLVT pass, clock tree with the gate balance and the leaf-ordered scan chains, routing, ECO, routed hold step, views, metal-only ECO rehearsal) |
 | `scripts/` | own checks: floorplan, abstract, scan shift (with a mux flop), four-state reset, targets that signoff does not measure, clock report, port window, view arcs, path classes of a grade, spare finder, assignment and coverage, the crossbar mutant proof, the abstract comparison, power by group, cells by cause, hold loss by stage, the clock tree picture |
@@ -156,7 +156,7 @@ database.
     make cases          # regenerate tests/cases from the model
     make report-power report-cells report-hold-loss   # measurements of a built block and its sign-off run
     make clock-picture  # picture of the core_clk tree of the final block
-    make check-abstract-1.3   # the abstract against 1.3's, taken from tag v1.3
+    make check-abstract-1.3   # the abstract against 1.3's, kept in tests/cases/tkm_1.3.lef
 
 The flow closes at 833 ps (`CORE_PERIOD_PS` in `flow/flow.mk`). `build/` may be a link to a cache folder. Every stage saves
 a database and is redone only when the content of its inputs changes. `NUM_THREADS` (default 8) pins the thread count.
