@@ -95,7 +95,7 @@ in `doc/integration.rst`.
 
 ## RTL
 
-The RTL of release 1.0 was frozen at commit 17f9818 (`SORT_DEPTH` 24) and stays buildable from the tag v1.0. Release 1.1
+The RTL of release 1.0 was frozen at commit 17f9818 (`SORT_DEPTH` 24) and stays buildable from the tag v1.0 (8ac13df). Release 1.1
 changes one thing: a register slice on the result stream (`rtl/tkm_result_slice.sv`, commit 6dd8f97), because `res_ready`
 into the drain enables missed 833 ps with every cell on its paths SLVT (runs g01 and a1). The locked bench passes
 unchanged, with the same throughput. The lane stall chain met 833 ps by layout, so the registered stall that had been
