@@ -239,3 +239,88 @@ APB reset cases and the locked bench its random-state probe. It rebuilt the view
 gave SIGNOFF PASS for ``tkm`` and ``tkm_1200`` (31 checks each, the record check among them), with 7 of 7 planted faults
 caught and mutants at 28 of 30 and 19 of 20 as before. Every own check passed, ``make check-abstract-1.3`` included.
 
+
+Rebuild from a clean checkout (run r27)
+---------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_JOBS=6`` ran on a fresh clone of cf9c88f without tags, with an empty build
+folder, on a new machine: the whole flow from synthesis to the views, both sign-off runs and the own checks. The
+layout is ``r27_final.png``. It equals r26 through global routing in every figure that the flow prints, and differs
+from the detailed route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r26
+     - r27
+   * - global route, setup and hold WNS
+     - -22.7 / +15.0 ps
+     - -22.7 / +15.0 ps
+   * - detailed route, extracted
+     - -37.6 / +8.1 ps
+     - -36.9 / +8.2 ps
+   * - routed ECO
+     - 292 cells to SLVT, +11.2 ps
+     - 300 cells to SLVT, +10.5 ps
+   * - routed hold step
+     - 7 buffers, hold +8.1 -> +11.1 ps
+     - 13 buffers, hold +8.2 -> +11.1 ps
+   * - final cells
+     - 62,962
+     - 62,968
+   * - signoff setup at 833 / 941 ps, hold at FF
+     - +11.2 / +119.2 / +12.1 ps
+     - +10.5 / +118.5 / +11.1 ps
+   * - wire length, power at 941 ps
+     - 352,058 um, 63.33 mW
+     - 352,098 um, 63.33 mW
+   * - threshold loop at 833 ps
+     - +86.3 ps
+     - +84.4 ps
+
+Both sign-off runs failed only ``rebuilt``, which compares the committed views of r26 with the ones just built::
+
+    FAIL  rebuilt      0 of 5 items passed, 0 s
+            fail views/tkm.lef: differs from build/views/tkm.lef
+            fail views/tkm_ss.lib: 414 entries differ from build/views/tkm_ss.lib: tkm/core_clk/capacitance (12.4629 against 12.0097), ...
+            fail views/tkm_ff.lib: 293 entries differ from build/views/tkm_ff.lib: ...
+            fail views/tkm_func.sdc: differs from build/views/tkm_func.sdc
+            fail views/tkm_shift.sdc: differs from build/views/tkm_shift.sdc
+    SIGNOFF FAIL tkm (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+    SIGNOFF FAIL tkm_1200 (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+The faults (7 of 7) and the record passed in both, and every own check passed, ``make check-abstract-1.3`` with its
+reference from ``tests/cases`` among them. The abstract's pins and pin shapes equal r26's; its obstructions, the
+models' pin capacitances and arcs, and the reference registers of the mode constraints differ.
+
+To find the cause, single stages ran a second time on the same machine from r27's own inputs, each with the flow's
+thread count (8), and their databases were compared by checksum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second run
+   * - global placement (``flow/place_global.tcl``)
+     - equal
+   * - tree build (``flow/cts.tcl``)
+     - equal
+   * - global route and repair (``flow/grt.tcl``)
+     - differs: 21,909 cells mirrored against 21,910, every other line of the log equal
+   * - the same, with ``optimize_mirroring`` left out, run twice
+     - equal to each other; setup -40.5 ps at global route against -22.7 ps with it
+   * - detailed route and extraction (``flow/route.tcl``)
+     - equal (SPEF equal but for its date line)
+   * - routed ECO (``flow/eco.tcl``)
+     - equal
+   * - routed hold step (``flow/hold.tcl``)
+     - equal
+
+``optimize_mirroring`` runs in ``flow/place_opt.tcl`` (twice), ``flow/cts_repair.tcl`` and ``flow/grt.tcl``. In
+OpenROAD's public source of that step (``src/dpl/src/OptMirror.cpp``, read there, not in the installed build), the net
+boxes are gathered from a hash map keyed by the net's address and then sorted by wire length with an unstable sort,
+and the cells are weighed in that order. Nets of equal wire length thus come in an order that follows memory
+addresses, which this machine randomizes from run to run (``randomize_va_space`` 2). The place and tree-repair stages,
+which call the step too, were not run twice. Two flows on two machines were not compared stage by stage, since r26's
+databases are not kept.

@@ -413,6 +413,18 @@ Runs
      - 62,962
      - +86.3 (833 ps, to the register and its four copies)
      - ``r26_release_15.rst``
+   * - r27
+     - cf9c88f from a clean checkout and an empty build, flow of r26
+     - rebuild of r26: routed, ECO, routed hold step with 0 router violations, final; signoff failed ``rebuilt`` only
+     - +10.5 at 833 ps, +118.5 at 941 ps
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 8,356.0
+     - 62,968
+     - +84.4 (833 ps, to the register and its four copies)
+     - ``r26_release_15.rst``
 
 The loop slack of runs up to r25 was timed to the threshold register alone, and from r26 on to the register and
 prune's four threshold copies.

@@ -19,7 +19,8 @@ layout of the 1.4 design in which a second ABORT while lanes discard leaves them
 36abc20, run r25) stays buildable from that commit, as do 1.3, 1.2, 1.1 and 1.0 from 48167b8, d4764b5, 7ad5842 and
 8ac13df (tags v1.3, v1.2, v1.1 and v1.0), and their sign-off stands in their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
 below come from r26 at 052b722 unless a row names another run or commit. The before-and-after table against r25 is in
-`runs/r26_release_15.rst`.
+`runs/r26_release_15.rst`. **A rebuild from a clean checkout (run r27 at cf9c88f) did not reproduce r26's layout, so
+signoff's `rebuilt` failed at both grades there; every other check passed (see Closed and open).**
 
 ## Targets and results of release 1.5, `tkm_1200` (833 ps)
 
@@ -169,6 +170,9 @@ Closed:
   `signoff run --release` of both at e3af6a9 (verdicts in `runs/r26_release_15.rst`), with every own check passed, and
   again by `make signoff NUM_THREADS=8` at ebe0a2a on the same build, 7 of 7 planted faults caught and every own check
   passed.
+- `make check-abstract-1.3` takes 1.3's abstract from `tests/cases/tkm_1.3.lef` (1.3's `views/tkm_eco1.lef` of
+  commit 48167b8), so it needs nothing but the checkout and no tag. On a clone without tags it passed in run r27's `make
+  signoff` (436 pins and 476 pin shapes equal), where it had stopped `make signoff` with exit 2 at 330e24b.
 - A second ABORT while lanes discard leaves them discarding until each accepts its `post_last`, and a score of exactly
   2^24 - 1 sets SATURATED. `make check-query` covers both and fails on each planted fault that restores the old line.
 - The threshold loop is timed and boxed from the threshold, candidate and entry `SORT_DEPTH-2` registers to the
@@ -199,6 +203,18 @@ Closed:
 
 Open:
 
+- Miss: a rebuild need not reproduce the committed views. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=6` on a clone of
+  cf9c88f with an empty build (run r27, `runs/r26_release_15.rst`) gave a layout equal to r26 through global routing
+  in every printed figure but different from the detailed route on: 13 routed hold buffers in place of 7, setup
+  +10.5 ps at 833 ps and +118.5 ps at 941 ps (r26 +11.2 and +119.2), hold +11.1 ps at FF (r26 +12.1). Both sign-off
+  runs then failed `rebuilt` (the abstract's obstructions, 414 and 293 Liberty entries of the SS and FF models, and
+  the reference registers of both mode constraints differ from `views/`) and passed their other 30 checks, 7 of 7
+  faults and every own check. The cause is the flow's `optimize_mirroring` step: two global-route stages from one
+  database mirrored 21,910 and 21,909 cells, while without that step they were equal, as were second runs of global
+  placement, the tree build, detailed routing, the routed ECO and the routed hold step. Leaving the step out cost
+  18 ps of setup at global route (-40.5 against -22.7 ps). A mirroring step whose order does not follow memory
+  addresses would need a new layout and new committed views; it is not written. Whether one machine's flow equals
+  another's once that is mended was not tried.
 - The bank clock gates raise the register insertion at SS by about 57 ps (signoff 358.4 ps against 301.7 ps on r22). The
   top's tree must allow for the latency of the views.
 - The metal-only rehearsal's violation retry has not fired on a real run. On r26 it routed at the first attempt.
