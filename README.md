@@ -15,12 +15,13 @@ from each tree driver to its loads by level with the clock gates in cyan, is `ru
 `signoff run --release` of both at e3af6a9 on the same build (SIGNOFF PASS, 31 checks each), and again by `make
 signoff` at ebe0a2a on that build, with the new bench cases and faults (SIGNOFF PASS, 31 checks each). It is a new
 layout of the 1.4 design in which a second ABORT while lanes discard leaves them discarding and a score of exactly
-2^24 - 1 sets SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4 (tag v1.4 at
-36abc20, run r25) stays buildable from that commit, as do 1.3, 1.2, 1.1 and 1.0 from 48167b8, d4764b5, 7ad5842 and
-8ac13df (tags v1.3, v1.2, v1.1 and v1.0), and their sign-off stands in their run records. A tag before 1.4 no longer passes the lock check, since its `tb/` holds an older bench. The figures
-below come from r26 at 052b722 unless a row names another run or commit. The before-and-after table against r25 is in
-`runs/r26_release_15.rst`. **A rebuild from a clean checkout (run r27 at cf9c88f) did not reproduce r26's layout, so
-signoff's `rebuilt` failed at both grades there; every other check passed (see Closed and open).**
+2^24 - 1 sets SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4
+(tag v1.4 at 36abc20, run r25) stays buildable from that commit, as do 1.3, 1.2, 1.1 and 1.0 from 48167b8, d4764b5,
+7ad5842 and 8ac13df (tags v1.3, v1.2, v1.1 and v1.0), and their sign-off stands in their run records. A tag before 1.4
+no longer passes the lock check, since its `tb/` holds an older bench. The figures below come from r26 at 052b722
+unless a row names another run or commit. The before-and-after table against r25 is in `runs/r26_release_15.rst`.
+**A rebuild from a clean checkout (run r27 at cf9c88f) did not reproduce r26's layout, so signoff's `rebuilt` failed
+at both grades there; every other check passed (see Closed and open).**
 
 ## Targets and results of release 1.5, `tkm_1200` (833 ps)
 
@@ -86,8 +87,8 @@ netlist and the parasitics, and each has its own timing models and mode constrai
 
 The committed views are those of 1.5 (r26). The views of 1.4 are on tag v1.4, and those of 1.3 (`views/tkm_eco1.lef`,
 `views/tkm_eco1_*`, `views/tkm_1200_eco1_*`) and 1.2 on theirs. The 1.5 abstract equals 1.3's on size, pins and pin
-shapes (`make check-abstract-1.3`, against the copy of 1.3's abstract in `tests/cases/tkm_1.3.lef`). Its port arcs stand beside r22's, which 1.3 kept, in `doc/integration.rst`
-(`make views-arcs` on r26).
+shapes (`make check-abstract-1.3`, against the copy of 1.3's abstract in `tests/cases/tkm_1.3.lef`). Its port arcs
+stand beside r22's, which 1.3 kept, in `doc/integration.rst` (`make views-arcs` on r26).
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
 every sign-off run of either grade. `make views-update` copies a new build into `views/`, and `make views-arcs` compares
@@ -172,7 +173,7 @@ Closed:
   passed.
 - `make check-abstract-1.3` takes 1.3's abstract from `tests/cases/tkm_1.3.lef` (1.3's `views/tkm_eco1.lef` of
   commit 48167b8), so it needs nothing but the checkout and no tag. On a clone without tags it passed in run r27's `make
-  signoff` (436 pins and 476 pin shapes equal), where it had stopped `make signoff` with exit 2 at 330e24b.
+  signoff` (436 pins and 476 pin shapes equal).
 - A second ABORT while lanes discard leaves them discarding until each accepts its `post_last`, and a score of exactly
   2^24 - 1 sets SATURATED. `make check-query` covers both and fails on each planted fault that restores the old line.
 - The threshold loop is timed and boxed from the threshold, candidate and entry `SORT_DEPTH-2` registers to the
