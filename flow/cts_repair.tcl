@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/hold_repair.tcl
+source flow/mirror.tcl
 load_stage $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
@@ -43,7 +44,7 @@ report_stage cts_tree
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_hold $::env(SCAN_HOLD_MARGIN_PS) $::env(HOLD_MARGIN_PS)
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

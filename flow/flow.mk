@@ -125,7 +125,7 @@ VT_SETUP_MARGIN ?= 20
 VT_SLVT_CAP ?= 24
 
 $(STAMPS)/place: FORCE | $(FLOW_OUT)/pdn.odb
-	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_tie.tcl flow/spares.py flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/vt_assign.tcl flow/report_place.tcl \
+	$(call stamp,$(FLOW_OUT)/pdn.odb flow/place_tie.tcl flow/spares.py flow/place_global.tcl flow/scan_stitch.py flow/place_opt.tcl flow/mirror.tcl flow/vt_assign.tcl flow/report_place.tcl \
   flow/vt_share.py flow/unit_map.py flow/picture.py $(SETUP_FILES),PLACE_DENSITY=$(PLACE_DENSITY) SORT_DEPTH=$(SORT_DEPTH) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLVT_CAP=$(VT_SLVT_CAP))
 
 $(FLOW_OUT)/place.odb: $(STAMPS)/place
@@ -172,7 +172,7 @@ SCAN_HOLD_MARGIN_PS ?= 15
 export SRAM_WRITE_LEVELS BALANCE_TARGET_PS BALANCE_LATE_PS BALANCE_EARLY_PS GATE_EARLY_PS HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS
 
 $(STAMPS)/cts: FORCE | $(FLOW_OUT)/place.odb
-	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/scan_reorder.py flow/cts_repair.tcl flow/hold_repair.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) GATE_EARLY_PS=$(GATE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
+	$(call stamp,$(FLOW_OUT)/place.odb flow/cts.tcl flow/scan_reorder.py flow/cts_repair.tcl flow/mirror.tcl flow/hold_repair.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/vt_share.py scripts/clock_report.tcl $(SETUP_FILES),SRAM_WRITE_LEVELS=$(SRAM_WRITE_LEVELS) BALANCE_TARGET_PS=$(BALANCE_TARGET_PS) BALANCE_LATE_PS=$(BALANCE_LATE_PS) BALANCE_EARLY_PS=$(BALANCE_EARLY_PS) GATE_EARLY_PS=$(GATE_EARLY_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,env PREVIOUS_DB=$(FLOW_OUT)/place.odb STAGE_DB=$(FLOW_BUILD)/6_tree.odb REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
@@ -193,7 +193,7 @@ cts: $(FLOW_OUT)/cts.odb
 # GLOBAL ROUTE
 # Global routing fails on any overflow.
 $(STAMPS)/grt: FORCE | $(FLOW_OUT)/cts.odb
-	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl flow/hold_repair.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
+	$(call stamp,$(FLOW_OUT)/cts.odb flow/grt.tcl flow/mirror.tcl flow/hold_repair.tcl $(SETUP_FILES),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS))
 
 $(FLOW_OUT)/grt.odb: $(STAMPS)/grt
 	$(call run,grt,env PREVIOUS_DB=$(FLOW_OUT)/cts.odb STAGE_DB=$(FLOW_BUILD)/7_grt.odb GUIDE_FILE=$(FLOW_BUILD)/7_grt.guide REPORT_DIR=$(FLOW_BUILD)/reports CORNERS="ss ff" $(OPENROAD) flow/grt.tcl)

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/hold_repair.tcl
+source flow/mirror.tcl
 load_stage $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -22,7 +23,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_design -slew_margin 20 -verbose
 repair_hold $::env(SCAN_HOLD_MARGIN_PS) $::env(HOLD_MARGIN_PS)
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_final.rpt -guide_file $::env(GUIDE_FILE)
 global_connect
