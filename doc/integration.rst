@@ -10,11 +10,11 @@ run of either grade compares the built copies with them.
 Release 1.3 (tag ``v1.3``) is the 1.2 base layers with a metal-only ECO that added the ERROR bit, CLEAR_ERROR and
 REVISION (``interface.rst``), with its own abstract, models and mode constraints (``views/tkm_eco1*`` at its commit 48167b8; the
 abstract is also kept as ``tests/cases/tkm_1.3.lef``).
-Release 1.4 (tag ``v1.4``, run r25) is a new layout with the function of 1.3. Release 1.5 (run r26) is a new layout of
+Release 1.4 (tag ``v1.4``, run r25) is a new layout with the function of 1.3. Release 1.5 is a new layout of
 the 1.4 design that meets the abort and saturation rules of ``interface.rst``, with the same outline, pins and pin shapes
-(``make check-abstract-1.3``). ``views/`` holds the views of 1.5. The figures below are r26's where a line names it and
-r22's otherwise. On 1.5 signoff reads a register insertion of 358.4 ps and a skew of 49.8 ps at SS (r22: 301.7 and
-90.5 ps), since the bank clock gates deepen the tree.
+(``make check-abstract-1.3``). ``views/`` holds the views of 1.5 from run r28, which a clean rebuild reproduces. The
+figures below are r28's where a line names it and r22's otherwise. On 1.5 signoff reads a register insertion of
+358.2 ps and a skew of 50.4 ps at SS (r22: 301.7 and 90.5 ps), since the bank clock gates deepen the tree.
 
 Views
 -----
@@ -104,7 +104,7 @@ Power
   again above it. The pitch is the largest multiple of 0.064 um up to 10.8 um that puts the last pair 2 um inside the
   east edge.
 - The top's M8 straps cross them and feed them through V7 vias at the crossings. The block's static IR drop
-  (1.42%, 9.9 mV, with ``core_clk`` at 833 ps, r26) was judged with sources at those crossings, for top M8 straps every 21.6 um for each net, ``VDD``
+  (1.42%, 9.9 mV, with ``core_clk`` at 833 ps, r28) was judged with sources at those crossings, for top M8 straps every 21.6 um for each net, ``VDD``
   and ``VSS`` alternating (``signoff/tkm_power.toml``). The top must keep its M8 strap pitch at or below that.
 - The limit of 2% a rail is the block's own share. The drop in the top's grid comes on top and must be budgeted there.
 
@@ -115,16 +115,16 @@ Clocks and resets
   inside the block is synchronized.
 - ``core_rst_n`` and ``apb_rst_n`` may be asserted asynchronously and are synchronized inside. They act on the next edge of
   their own clock. Each reset may be used alone, with the outcomes given in ``interface.rst``.
-- The ``core_clk`` insertion delay at the registers is 382.3 ps at SS and 227.3 ps at FF, with 52.6 ps and 38.2 ps of
-  spread (r26, ``scripts/clock_report.tcl``). The macros' clock pins see 396.9 ps at SS and 231.7 ps at FF on average,
+- The ``core_clk`` insertion delay at the registers is 382.1 ps at SS and 227.2 ps at FF, with 52.4 ps and 38.4 ps of
+  spread (r28, ``scripts/clock_report.tcl``). The macros' clock pins see 396.8 ps at SS and 231.7 ps at FF on average,
   the write clocks of the SRAMs later than their read clocks on purpose (``spec.rst``). The top balances its own registers at the lanes and the result stream
   against the insertion delay in the models.
-- The 642 registers on port paths, the scan chain ends among them, lie within 25.3 ps (SS), 19.2 ps (TT) and 16.4 ps
-  (FF) of the mean clock arrival (r26, signoff), against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at
+- The 642 registers on port paths, the scan chain ends among them, lie within 25.8 ps (SS), 19.7 ps (TT) and 16.9 ps
+  (FF) of the mean clock arrival (r28, signoff), against the specification's limit of 41.65 ps at 833 ps and 47.05 ps at
   941 ps. The latest is ``u_ingress.skid_data[3]``.
-- Hold inside the block meets with at least +12.1 ps at every corner in both modes (table below, signoff on r26), so
+- Hold inside the block meets with at least +11.1 ps at every corner in both modes (table below, signoff on r28), so
   the aim of +10 ps holds. Flat timing of a block at its top has read hold 4 to 6 ps worse than the block alone on this
-  kit, so a top that times the block flat should expect at least +6.1 ps at FF, +12.0 ps at TT and +19.1 ps at SS.
+  kit, so a top that times the block flat should expect at least +5.1 ps at FF, +11.5 ps at TT and +18.1 ps at SS.
   These paths start and end inside the block, so the top's hold margin at the block's ports does not reach them. Hold
   does not depend on the period, so both grades have the same figures.
 
@@ -135,18 +135,18 @@ Clocks and resets
    * - corner
      - hold, ``func``
      - hold, ``shift``
-     - worst endpoint in both modes (r26)
+     - worst endpoint in both modes (r28)
    * - FF
-     - +12.1 ps
-     - +12.1 ps
-     - ``u_prune.group_score[206]``, SI pin, from ``u_cand_queue.out_doc[4]``
+     - +11.1 ps
+     - +11.1 ps
+     - ``g_bank[0].u_bank.sweep_address[0]``, SI pin, from ``g_bank[0].u_bank.g_valid_group[0].group_valid[9]``
    * - TT
-     - +18.0 ps
-     - +18.0 ps
+     - +17.5 ps
+     - +17.5 ps
      - ``g_bank[6].u_bank.write_scores[2]``, SI pin, from ``g_bank[7].u_bank.fifo_scores[140]``
    * - SS
-     - +25.1 ps
-     - +25.1 ps
+     - +24.1 ps
+     - +24.1 ps
      - ``g_bank[6].u_bank.write_scores[2]``, SI pin, from ``g_bank[7].u_bank.fifo_scores[140]``
 
 - The result stream has one more cycle of latency to its first beat than in release 1.0, from the slice on its outputs.
@@ -174,13 +174,13 @@ cycle outside.
      - 4.0 ns
      - 4.0 ns
 
-The models against the block's own timing of the same ports (``make views-arcs`` on run r26, whose views are the committed
+The models against the block's own timing of the same ports (``make views-arcs`` on run r28, whose views are the committed
 ones), with the models of r22 beside them. The 1.3 models give every entry as r22's to 0.1 ps, since 1.3's patch lies on
 no path of these ports (run r24). Times are in ps from the clock edge at ``core_clk``, outputs at the SDC's 4 fF load.
 The block's columns are OpenSTA on the routed database with the view's SPEF, one corner a session: with the view SDC as
 it is, without its driving cells, and without driving cells and derates. The arcs count from the clock edge, so the
 models of both grades are equal, and so are the block's columns with either grade's SDC, to 0.1 ps. Against r22 the
-setup arcs are 10 to 39 ps more negative and the hold and clock-to-output arcs 5 to 65 ps longer, as the register
+setup arcs are 10.5 to 39.2 ps more negative and the hold and clock-to-output arcs 4.5 to 65.9 ps longer, as the register
 insertion is deeper: the top gains on input setup and gives up as much on input hold and on the outputs.
 
 .. list-table::
@@ -198,131 +198,131 @@ insertion is deeper: the top gains on input setup and gives up as much on input 
    * - SS
      - ``post_data[0]``
      - setup
-     - -93.1
+     - -93.8
      - -54.6
      - -85.3
-     - -63.7
-     - -93.1
+     - -64.4
+     - -93.8
    * - SS
      - ``post_data[0]``
      - hold
-     - 188.3
+     - 189.2
      - 123.3
-     - 239.6
-     - 214.4
-     - 188.3
+     - 239.8
+     - 215.3
+     - 189.2
    * - SS
      - ``res_ready``
      - setup
-     - -86.5
+     - -87.0
      - -58.7
      - -81.0
-     - -60.1
-     - -86.5
+     - -60.6
+     - -87.0
    * - SS
      - ``res_ready``
      - hold
-     - 190.6
+     - 191.3
      - 150.8
-     - 241.6
-     - 216.3
-     - 190.6
+     - 241.7
+     - 217.1
+     - 191.3
    * - SS
      - ``res_data[0]``
      - clock-to-output max
-     - 470.9
+     - 471.6
      - 413.9
-     - 517.6
-     - 488.6
-     - 465.3
+     - 517.8
+     - 489.3
+     - 466.0
    * - SS
      - ``res_data[0]``
      - clock-to-output min
-     - 470.5
+     - 471.3
      - 413.5
-     - 452.9
-     - 427.5
-     - 450.0
+     - 453.0
+     - 428.1
+     - 450.6
    * - SS
      - ``post_ready[0]``
      - clock-to-output max
-     - 614.2
+     - 614.6
      - 582.9
-     - 667.8
-     - 638.7
-     - 608.3
+     - 667.3
+     - 638.8
+     - 608.4
    * - SS
      - ``post_ready[0]``
      - clock-to-output min
-     - 614.0
+     - 614.1
      - 577.8
-     - 500.1
-     - 474.6
-     - 499.6
+     - 501.9
+     - 477.0
+     - 502.1
    * - FF
      - ``post_data[0]``
      - setup
-     - -85.8
+     - -86.4
      - -63.5
-     - -76.7
-     - -69.0
-     - -85.8
+     - -77.1
+     - -69.5
+     - -86.4
    * - FF
      - ``post_data[0]``
      - hold
-     - 124.3
+     - 125.0
      - 97.6
-     - 149.3
-     - 140.0
-     - 124.3
+     - 149.9
+     - 140.7
+     - 125.0
    * - FF
      - ``res_ready``
      - setup
-     - -55.7
+     - -55.9
      - -45.4
      - -47.4
-     - -39.8
-     - -55.7
+     - -40.0
+     - -55.9
    * - FF
      - ``res_ready``
      - hold
-     - 126.0
+     - 125.8
      - 100.2
-     - 149.2
-     - 140.0
-     - 126.0
+     - 148.9
+     - 139.8
+     - 125.8
    * - FF
      - ``res_data[0]``
      - clock-to-output max
-     - 273.3
+     - 273.6
      - 245.1
-     - 295.1
-     - 284.0
-     - 270.4
+     - 295.2
+     - 284.3
+     - 270.7
    * - FF
      - ``res_data[0]``
      - clock-to-output min
-     - 273.0
+     - 273.2
      - 244.9
-     - 259.4
-     - 249.6
-     - 262.7
+     - 259.5
+     - 249.8
+     - 263.0
    * - FF
      - ``post_ready[0]``
      - clock-to-output max
-     - 376.1
+     - 374.9
      - 369.8
-     - 403.0
-     - 391.9
-     - 373.2
+     - 401.6
+     - 390.6
+     - 372.1
    * - FF
      - ``post_ready[0]``
      - clock-to-output min
-     - 367.1
+     - 366.3
      - 361.8
-     - 289.2
-     - 279.4
-     - 294.1
+     - 290.4
+     - 280.8
+     - 295.6
 
 Spare cells and ECOs
 --------------------

@@ -425,6 +425,30 @@ Runs
      - 62,968
      - +84.4 (833 ps, to the register and its four copies)
      - ``r26_release_15.rst``
+   * - r28
+     - 287164b, two clones from a clean checkout and empty builds side by side (r28a, r28b), flow with ``flow/mirror.tcl``
+     - routed, ECO, routed hold step with 0 router violations, final; every stage database and view of the two builds equal, and equal to r27's layout; signoff passed at both grades on r28a with its views
+     - +10.5 at 833 ps, +118.5 at 941 ps
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 8,356.0
+     - 62,968
+     - +84.4 (833 ps, to the register and its four copies)
+     - ``r28_r29_rebuild.rst``
+   * - r29
+     - 00fbac8 from a clean checkout and an empty build, ``make signoff``
+     - rebuild of r28: every database and view equal to r28a's; SIGNOFF PASS at both grades with ``rebuilt`` and the record, every own check passed
+     - +10.5 at 833 ps, +118.5 at 941 ps
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 8,356.0
+     - 62,968
+     - +84.4 (833 ps, to the register and its four copies)
+     - ``r28_r29_rebuild.rst``
 
 The loop slack of runs up to r25 was timed to the threshold register alone, and from r26 on to the register and
 prune's four threshold copies.

@@ -6,68 +6,67 @@ window, pruned against a one-cycle threshold loop and insertion-sorted. It is ha
 `fakeregfile_128x64` two-port SRAMs, in a block of 178.416 x 120.960 um, and one layout serves two speed grades: `tkm` with
 `core_clk` at 1.0625 GHz (941 ps) and `tkm_1200` at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C.
 
-![layout of release 1.5, run r26](runs/r26_final.png)
+![layout of release 1.5, run r28](runs/r28_final.png)
 
-The routed layout of release 1.5 (run r26). The unit picture is `runs/r26_units.png`, and the `core_clk` tree, drawn
-from each tree driver to its loads by level with the clock gates in cyan, is `runs/r26_clock_tree.png`.
+The routed layout of release 1.5 (run r28). The unit picture is `runs/r28_units.png`, and the `core_clk` tree, drawn
+from each tree driver to its loads by level with the clock gates in cyan, is `runs/r28_clock_tree.png`.
 
-**Status: Release 1.5 (run r26) is signed off at both grades by `make signoff --record` at 052b722 and by
-`signoff run --release` of both at e3af6a9 on the same build (SIGNOFF PASS, 31 checks each), and again by `make
-signoff` at ebe0a2a on that build, with the new bench cases and faults (SIGNOFF PASS, 31 checks each). It is a new
-layout of the 1.4 design in which a second ABORT while lanes discard leaves them discarding and a score of exactly
-2^24 - 1 sets SATURATED, and its threshold loop is timed to prune's four threshold copies as well.** Release 1.4
-(tag v1.4 at 36abc20, run r25) stays buildable from that commit, as do 1.3, 1.2, 1.1 and 1.0 from 48167b8, d4764b5,
-7ad5842 and 8ac13df (tags v1.3, v1.2, v1.1 and v1.0), and their sign-off stands in their run records. A tag before 1.4
-no longer passes the lock check, since its `tb/` holds an older bench. The figures below come from r26 at 052b722
-unless a row names another run or commit. The before-and-after table against r25 is in `runs/r26_release_15.rst`.
-**A rebuild from a clean checkout (run r27 at cf9c88f) did not reproduce r26's layout, so signoff's `rebuilt` failed
-at both grades there; every other check passed (see Closed and open).**
+**Status: Release 1.5 is signed off at both grades by `make signoff NUM_THREADS=8 SIGNOFF_JOBS=6` on a fresh clone of
+00fbac8 without tags and with an empty build folder (run r29): SIGNOFF PASS for `tkm` and `tkm_1200` (31 checks each,
+`rebuilt` and the record among them), with every own check passed. Its layout is that of run r28, which the flow now
+reproduces, since its mirroring step follows the database's order.** Release 1.4 (tag v1.4 at 36abc20, run r25) stays
+buildable from that commit, as do 1.3, 1.2, 1.1 and 1.0 from 48167b8, d4764b5, 7ad5842 and 8ac13df (tags v1.3, v1.2,
+v1.1 and v1.0), and their sign-off stands in their run records. A tag before 1.4 no longer passes the lock check, since
+its `tb/` holds an older bench. A rebuild of the first layout of 1.5 (run r26, tag v1.5 at 14c902a) did not reproduce
+it (run r27), since the flow then mirrored cells in an order that followed memory addresses. The figures below come from
+r28 at 287164b and its sign-off at 00fbac8 unless a row names another run or commit, and r29 gave the same figures. The
+before-and-after table against r26 is in `runs/r28_r29_rebuild.rst`.
 
 ## Targets and results of release 1.5, `tkm_1200` (833 ps)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic power on the workload at TT | at most 25.64 mW (1.3 less 10%) | 20.88 mW (1.3: 28.49 mW); the SRAMs 47.32 mW besides (estimate, typical-only model), 68.20 mW in all | r26 |
-| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0, aim +10 ps | +11.2 ps | r26 |
-| setup at TT and FF | reported | +110.8 ps (TT), +155.0 ps (FF) | r26 |
-| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +12.1 ps (FF), +18.0 ps (TT), +25.1 ps (SS) | r26 |
-| `shift` mode at 10 ns | slack >= 0 | setup +310.4 ps, hold +12.1 ps | r26 |
-| port registers from the register mean, `core_clk` | <= 41.65 ps | 25.3 ps (SS), 19.2 ps (TT), 16.4 ps (FF), 642 registers | r26 |
-| threshold loop, one cycle, no exception, from the threshold, candidate and entry `SORT_DEPTH-2` registers to the threshold register and its four copies | slack >= 0, slack and box reported | +86.3 ps, 569 cells in a box of 80.9 x 38.4 um | r26 (own check) |
-| sustained and peak throughput | >= 4.0 and 8 postings a cycle | 4.86 (32,722 in 6,734 cycles), 8 | r26 |
-| static IR drop per rail, 2 mW per SRAM | <= 2% | 1.42% (9.9 mV) | r26 |
+| logic power on the workload at TT | at most 25.64 mW (1.3 less 10%) | 20.88 mW (1.3: 28.49 mW); the SRAMs 47.32 mW besides (estimate, typical-only model), 68.20 mW in all | r28 |
+| `core_clk` setup at SS, routed, 5% OCV, 28 ps uncertainty | slack >= 0, aim +10 ps | +10.5 ps | r28 |
+| setup at TT and FF | reported | +111.4 ps (TT), +154.8 ps (FF) | r28 |
+| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +11.1 ps (FF), +17.5 ps (TT), +24.1 ps (SS) | r28 |
+| `shift` mode at 10 ns | slack >= 0 | setup +310.5 ps, hold +11.1 ps | r28 |
+| port registers from the register mean, `core_clk` | <= 41.65 ps | 25.8 ps (SS), 19.7 ps (TT), 16.9 ps (FF), 642 registers | r28 |
+| threshold loop, one cycle, no exception, from the threshold, candidate and entry `SORT_DEPTH-2` registers to the threshold register and its four copies | slack >= 0, slack and box reported | +84.4 ps, 569 cells in a box of 80.9 x 38.4 um | r28 (own check) |
+| sustained and peak throughput | >= 4.0 and 8 postings a cycle | 4.86 (32,722 in 6,734 cycles), 8 | r28 |
+| static IR drop per rail, 2 mW per SRAM | <= 2% | 1.42% (9.9 mV) | r28 |
 
 ## Targets and results of release 1.5, `tkm` (941 ps)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic power on the workload at TT | at most 22.91 mW (1.3 less 10%) | 18.71 mW (1.3: 25.46 mW); the SRAMs 44.62 mW besides (estimate), 63.33 mW in all | r26 |
-| `core_clk` setup at SS | slack >= 0 | +119.2 ps | r26 |
-| setup at TT and FF | reported | +218.8 ps (TT), +263.0 ps (FF) | r26 |
-| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +12.1 ps (FF), +18.0 ps (TT), +25.1 ps (SS) | r26 |
-| `shift` mode at 10 ns | slack >= 0 | setup +418.4 ps, hold +12.1 ps | r26 |
-| port registers from the register mean | <= 47.05 ps | 25.3 ps (SS) | r26 |
-| static IR drop per rail | <= 2% | 1.34% (9.4 mV) | r26 |
+| logic power on the workload at TT | at most 22.91 mW (1.3 less 10%) | 18.71 mW (1.3: 25.46 mW); the SRAMs 44.62 mW besides (estimate), 63.33 mW in all | r28 |
+| `core_clk` setup at SS | slack >= 0 | +118.5 ps | r28 |
+| setup at TT and FF | reported | +219.4 ps (TT), +262.8 ps (FF) | r28 |
+| hold at FF, TT and SS, both modes | slack >= 0, aim +10 ps | +11.1 ps (FF), +17.5 ps (TT), +24.1 ps (SS) | r28 |
+| `shift` mode at 10 ns | slack >= 0 | setup +418.5 ps, hold +11.1 ps | r28 |
+| port registers from the register mean | <= 47.05 ps | 25.8 ps (SS) | r28 |
+| static IR drop per rail | <= 2% | 1.34% (9.4 mV) | r28 |
 
 ## Targets of the recovery and of the layout, both grades
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells added after the placement stage | at most 7,408 (r22's 11,113 less a third) | 4,857 (58,105 placed, 62,962 final) | r26 (`make report-cells`) |
-| final cells and cell area | beside r22's 69,280 and 8,814.8 um2 | 62,962 and 8,355.5 um2, 1,260 of the cells spares | r26 |
-| hold cells | reported | 2,831 (r22: 9,137) | r26 |
-| register skew and insertion at SS, signoff | beside r22's 90.5 and 301.7 ps | 49.8 and 358.4 ps (the bank clock gates add insertion) | r26 |
-| die area | 21,581.1 to 21,581.3 um2 | 21,581.2 um2 (178.416 x 120.960 um) | r26 |
-| abstract against 1.3's | size, pins and pin shapes equal | equal, 436 pins and 476 pin shapes | r26 (`make check-abstract-1.3`) |
-| spare cells | 90 groups of 14, every logic cell within about 11 um | 90 groups, 1,260 cells, all free, fixed and do-not-touch | r26 (own check) |
-| monitor keep-out, layers | free on every layer, M1 to M7 | free, nothing above M7 | r26 |
-| SLVT share | <= 32% | 1.9% | r26 (own check) |
-| slew, capacitance, fanout, DRC, LVS, routing, grid | clean | clean, 0 DRC (antennas not judged: the kit has no antenna rules) | r26 |
-| equivalence, bench on RTL and netlists, coverage, mutants | signoff's bars | pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | r26 |
-| abort and saturation cases, planted faults | each case passes, each fault is caught | pass (`make check-query`); 7 of 7 faults caught, among them the two old lines | r26 at ebe0a2a |
+| cells added after the placement stage | at most 7,408 (r22's 11,113 less a third) | 4,863 (58,105 placed, 62,968 final) | r28 (`make report-cells`) |
+| final cells and cell area | beside r22's 69,280 and 8,814.8 um2 | 62,968 and 8,356.0 um2, 1,260 of the cells spares | r28 |
+| hold cells | reported | 2,837 (r22: 9,137) | r28 |
+| register skew and insertion at SS, signoff | beside r22's 90.5 and 301.7 ps | 50.4 and 358.2 ps (the bank clock gates add insertion) | r28 |
+| die area | 21,581.1 to 21,581.3 um2 | 21,581.2 um2 (178.416 x 120.960 um) | r28 |
+| abstract against 1.3's | size, pins and pin shapes equal | equal, 436 pins and 476 pin shapes | r28 (`make check-abstract-1.3`) |
+| spare cells | 90 groups of 14, every logic cell within about 11 um | 90 groups, 1,260 cells, all free, fixed and do-not-touch | r28 (own check) |
+| monitor keep-out, layers | free on every layer, M1 to M7 | free, nothing above M7 | r28 |
+| SLVT share | <= 32% | 1.9% | r28 (own check) |
+| slew, capacitance, fanout, DRC, LVS, routing, grid | clean | clean, 0 DRC (antennas not judged: the kit has no antenna rules) | r28 |
+| equivalence, bench on RTL and netlists, coverage, mutants | signoff's bars | pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | r28 |
+| abort and saturation cases, planted faults | each case passes, each fault is caught | pass (`make check-query`); 7 of 7 faults caught, among them the two old lines | r28 |
 | APB access time, also after APB resets of every kind, both periods | six cycles; after a reset the bounds of `doc/interface.rst` | six; after a reset at most 8 / 7 / 6 cycles for an access starting 1 / 2 / 3 cycles after the pin rises, 144 cases a period (`make check-query`, test `apb_pulse`); both planted faults caught | RTL at 3af0857 (own check) |
-| scan shift through every chain | all chains | 8 of 8, 7,799 flops | r26 (own check) |
-| no unknown control output after reset (four-state) | none | none, in the RTL and the synthesized netlist | r26 (own check) |
+| scan shift through every chain | all chains | 8 of 8, 7,799 flops | r28 (own check) |
+| no unknown control output after reset (four-state) | none | none, in the RTL and the synthesized netlist | r28 (own check) |
 
 There is one level, hardened flat, so flat timing is the level's own timing.
 
@@ -85,10 +84,11 @@ netlist and the parasitics, and each has its own timing models and mode constrai
 | timing models, SS and FF | `tkm_ss.lib`, `tkm_ff.lib` (941 ps), `tkm_1200_ss.lib`, `tkm_1200_ff.lib` (833 ps) | `views/` |
 | mode constraints | `tkm_func.sdc`, `tkm_shift.sdc` (941 ps), `tkm_1200_func.sdc`, `tkm_1200_shift.sdc` (833 ps) | `views/` |
 
-The committed views are those of 1.5 (r26). The views of 1.4 are on tag v1.4, and those of 1.3 (`views/tkm_eco1.lef`,
+The committed views are those of 1.5 as run r28 laid it out, which a clean rebuild reproduces. The views of r26, 1.5's
+first layout, are at 14c902a (tag v1.5). The views of 1.4 are on tag v1.4, and those of 1.3 (`views/tkm_eco1.lef`,
 `views/tkm_eco1_*`, `views/tkm_1200_eco1_*`) and 1.2 on theirs. The 1.5 abstract equals 1.3's on size, pins and pin
 shapes (`make check-abstract-1.3`, against the copy of 1.3's abstract in `tests/cases/tkm_1.3.lef`). Its port arcs
-stand beside r22's, which 1.3 kept, in `doc/integration.rst` (`make views-arcs` on r26).
+stand beside r22's, which 1.3 kept, in `doc/integration.rst` (`make views-arcs` on r28).
 
 The committed views are generated (each names its generator in its first line) and are compared with the built ones in
 every sign-off run of either grade. `make views-update` copies a new build into `views/`, and `make views-arcs` compares
@@ -167,20 +167,24 @@ a database and is redone only when the content of its inputs changes. `NUM_THREA
 
 Closed:
 
-- Release 1.5 at both grades by `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at 052b722 on r26's build and by
-  `signoff run --release` of both at e3af6a9 (verdicts in `runs/r26_release_15.rst`), with every own check passed, and
-  again by `make signoff NUM_THREADS=8` at ebe0a2a on the same build, 7 of 7 planted faults caught and every own check
-  passed.
+- Release 1.5 at both grades by `make signoff NUM_THREADS=8 SIGNOFF_JOBS=6` on a fresh clone of 00fbac8 with an empty
+  build folder (run r29, `runs/r28_r29_rebuild.rst`): the flow rebuilt r28's layout, the built views equalled the
+  committed ones (`rebuilt` passed at both grades), 7 of 7 planted faults were caught, the record passed and every own
+  check passed.
+- The flow's mirroring step (`flow/mirror.tcl`, after each legalisation of placement, tree repair and global route)
+  weighs nets in database order with a stable sort, so its result follows the database alone. Two builds of 287164b
+  side by side from empty build folders (run r28, `runs/r28_r29_rebuild.rst`) gave every stage database, netlist and
+  committed view equal, the GDS equal as a layout and the SPEFs equal but for their date line.
 - `make check-abstract-1.3` takes 1.3's abstract from `tests/cases/tkm_1.3.lef` (1.3's `views/tkm_eco1.lef` of
-  commit 48167b8), so it needs nothing but the checkout and no tag. On a clone without tags it passed in run r27's `make
-  signoff` (436 pins and 476 pin shapes equal).
+  commit 48167b8), so it needs nothing but the checkout and no tag. On a clone without tags it passed in runs r27 and r29
+  (436 pins and 476 pin shapes equal).
 - A second ABORT while lanes discard leaves them discarding until each accepts its `post_last`, and a score of exactly
   2^24 - 1 sets SATURATED. `make check-query` covers both and fails on each planted fault that restores the old line.
 - The threshold loop is timed and boxed from the threshold, candidate and entry `SORT_DEPTH-2` registers to the
-  threshold register and prune's four copies, in the placement report and in `make check-targets`: +86.3 ps at 833 ps
-  on r26, extracted, against +155.7 ps to the register alone at placement.
-- Hold at FF is +12.1 ps in both modes and meets the aim of +10 ps. The routed hold step routed its 7 cells clean at
-  the first attempt on r26, so the release is finished from the block after it.
+  threshold register and prune's four copies, in the placement report and in `make check-targets`: +84.4 ps at 833 ps
+  on r28, extracted, against +155.7 ps to the register alone at placement.
+- Hold at FF is +11.1 ps in both modes and meets the aim of +10 ps. The routed hold step routed its 13 cells clean at
+  the first attempt on r28, so the release is finished from the block after it.
 - After an APB reset pulse between two `apb_clk` edges that cut an access whose request had risen, the next access
   takes up to eight cycles when it starts in the first cycle after the pin rises and up to seven in the second, as
   `doc/interface.rst` states. `make check-query` (test `apb_pulse`) times 144 reset cases at each period against
@@ -189,14 +193,14 @@ Closed:
   Verilator 5.046 had returned wrong values. `make check-bench-random` binds a probe into it that follows both random
   states: in the workload run the lane state moves 32,722 generator steps, as many as the postings sent, and the result
   state 7,796, with no change that is not a generator step. A copy of the bench whose state is passed in only fails it.
-- The metal-only rehearsal (`make eco-rehearsal NUM_THREADS=4` on r26's final block at 14c902a): spare
+- The metal-only rehearsal (`make eco-rehearsal NUM_THREADS=4` on r28's final block at 287164b): spare
   `spare_8_3_buf0` takes 11 of the 22 loads of a `BUFx3`, 4 nets rerouted with 0 router violations at the first
-  attempt, no cell moved or added, and the flow's worst slacks unchanged (setup +11.2 ps at SS, hold +11.1 ps at FF).
-  Its sign-off run passed all 22 checks of the groups logic, timing, layout and decks, with setup +11.2 ps and hold
-  +12.1 ps (SIGNOFF PARTIAL, since the other groups are left out).
-- The port arcs of 1.5 (`make views-arcs` on r26's build at 14c902a, both grades equal) stand beside r22's in
-  `doc/integration.rst`. The setup arcs are 10 to 39 ps more negative and the hold and clock-to-output arcs 5 to 65 ps
-  longer than r22's, as the register insertion is deeper.
+  attempt, no cell moved or added, and the flow's worst slacks held (setup +10.5 -> +10.6 ps at SS, hold +11.1 ps at
+  FF). Its sign-off run passed all 22 checks of the groups logic, timing, layout and decks, with setup +10.6 ps and
+  hold +11.1 ps (SIGNOFF PARTIAL, since the other groups are left out).
+- The port arcs of 1.5 (`make views-arcs` on r28's build at 287164b, both grades equal) stand beside r22's in
+  `doc/integration.rst`. The setup arcs are 10.5 to 39.2 ps more negative and the hold and clock-to-output arcs 4.5 to
+  65.9 ps longer than r22's, as the register insertion is deeper.
 - The interface's end of a query, first cycle of a reset, access times around each reset, counters after an abort and
   the integration notes' hold figures state what the design does.
 - Release 1.4 (tag v1.4, run r25): the power and area recovery, clock gates and the hold repair of
@@ -204,21 +208,11 @@ Closed:
 
 Open:
 
-- Miss: a rebuild need not reproduce the committed views. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=6` on a clone of
-  cf9c88f with an empty build (run r27, `runs/r26_release_15.rst`) gave a layout equal to r26 through global routing
-  in every printed figure but different from the detailed route on: 13 routed hold buffers in place of 7, setup
-  +10.5 ps at 833 ps and +118.5 ps at 941 ps (r26 +11.2 and +119.2), hold +11.1 ps at FF (r26 +12.1). Both sign-off
-  runs then failed `rebuilt` (the abstract's obstructions, 414 and 293 Liberty entries of the SS and FF models, and
-  the reference registers of both mode constraints differ from `views/`) and passed their other 30 checks, 7 of 7
-  faults and every own check. The cause is the flow's `optimize_mirroring` step: two global-route stages from one
-  database mirrored 21,910 and 21,909 cells, while without that step they were equal, as were second runs of global
-  placement, the tree build, detailed routing, the routed ECO and the routed hold step. Leaving the step out cost
-  18 ps of setup at global route (-40.5 against -22.7 ps). A mirroring step whose order does not follow memory
-  addresses would need a new layout and new committed views; it is not written. Whether one machine's flow equals
-  another's once that is mended was not tried.
-- The bank clock gates raise the register insertion at SS by about 57 ps (signoff 358.4 ps against 301.7 ps on r22). The
+- The flow was rebuilt three times on this machine (r28a, r28b and r29, each with addresses randomized in every
+  process), and at 8 threads only. No other machine or thread count has built it.
+- The bank clock gates raise the register insertion at SS by about 57 ps (signoff 358.2 ps on r28 against 301.7 ps on r22). The
   top's tree must allow for the latency of the views.
-- The metal-only rehearsal's violation retry has not fired on a real run. On r26 it routed at the first attempt.
+- The metal-only rehearsal's violation retry has not fired on a real run. On r28 it routed at the first attempt.
 - Power recovery by downsizing was tried on a trial and gave no measurable change, so it is not in the flow. The clock
   gates are placed by the placer, some of them away from their flops.
 - `duplicates` finds `flow/scan_reorder.py` repeating the net walks of `flow/scan_stitch.py`, the RTL checks standing
@@ -229,7 +223,7 @@ Open:
   port while `test_mode` is low, which every bench run holds: the sorter's array gate closed in reset (mutant 2) leaves
   entries that the next START clears before any is read; the same gate's test pin stuck at 0 (10) shows only with
   `test_mode` high; an SRAM write gate that is always open (109) clocks the write port in cycles whose write enable is
-  low. Signoff's proof did not replace them on this design (r26 draw), and its mutant runs leave the RTL assertions out.
+  low. Signoff's proof did not replace them on this design (draws of r26 and r28), and its mutant runs leave the RTL assertions out.
 - The flow's two-corner sessions take the input budgets from a different reference register than signoff's one-corner
   sessions, covered by fixed margins (`PORT_SETUP_MARGIN` 30 ps, `PORT_HOLD_MARGIN` 15 ps).
 - The locked bench accepts an APB access of five or six `apb_clk` cycles counted from the enable cycle, one cycle
